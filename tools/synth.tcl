@@ -26,8 +26,14 @@ set_design_rules -same_polarity
 # Enables of 32 bits and more become clock gates rather than hold multiplexers.
 # ASAP7 has no enable flop, so each hold mux costs a cell per bit; the gates
 # also stop idle words from toggling.
+# Registers named in SYNTH_UNGATED keep their hold multiplexer: their enable
+# follows an input port in the same cycle, too late for a gate's early clock.
 unset_dont_use ICGx2_ASAP7_75t_L
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 32
+set gating_options [list -cells ICGx2_ASAP7_75t_L -min_bits 32]
+if {[llength $::env(SYNTH_UNGATED)] > 0} {
+  lappend gating_options -except $::env(SYNTH_UNGATED)
+}
+set_clock_gating {*}$gating_options
 
 set rtl_options [list -top $top]
 foreach parameter $::env(SYNTH_PARAMETERS) {

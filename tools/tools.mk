@@ -15,11 +15,11 @@ SYNTH_SS_LIBS = \
 SDC_UNMATCHED = \[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[SDC-002\]
 
 # synthesis: $(1) top, $(2) output folder, $(3) RTL files, $(4) SDC, $(5) macro Liberty,
-# $(6) parameters, $(7) black boxes
+# $(6) parameters, $(7) black boxes, $(8) registers that get no clock gate
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
-	SYNTH_LIBS='$(SYNTH_SS_LIBS) $(5)' SYNTH_PARAMETERS='$(6)' SYNTH_BLACKBOXES='$(7)' \
+	SYNTH_LIBS='$(SYNTH_SS_LIBS) $(5)' SYNTH_PARAMETERS='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_UNGATED='$(8)' \
 	SYNTH_ALLOW_CELLS='' SIGNOFF_HOME=/opt/signoff THREADS=$(THREADS) \
 	gatesyn --run-record $(2)/record.json tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	! grep -E '$(SDC_UNMATCHED)' $(2)/synth.log
