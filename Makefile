@@ -59,11 +59,15 @@ $(SLICE)/1_synth.v: $(SLICE)/synth.stamp
 	cp $(SLICE)/synth/netlist.v $@
 	grep -E '^(cells|registers|area) ' $(SLICE)/synth/synth.log
 
+# The read request registers load on rdreq_ready in the same cycle, and a
+# clock gate would have to take that enable a tree's depth early.
+TOP_UNGATED = u_read_issue.rdreq_*
+
 $(TOP)/synth.stamp: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk,)
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk,$(TOP_UNGATED))
 
 $(TOP)/1_synth.v: $(TOP)/synth.stamp
-	$(call synthesize,rbe_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIBS),,rbe_slice)
+	$(call synthesize,rbe_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIBS),,rbe_slice,$(TOP_UNGATED))
 	cp $(TOP)/synth/netlist.v $@
 	grep -E '^(cells|registers|area) ' $(TOP)/synth/synth.log
 

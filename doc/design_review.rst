@@ -6,7 +6,8 @@ working concrete cases through it against its targets: ordinary operation,
 limits, errors and mode changes, and the area, timing and power budgets. Each
 finding below has its failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
-DR16 to DR20 come from a later reading of the architecture.
+DR16 to DR20 come from a later reading of the architecture, and DR21 from the
+top's first whole sign-off run.
 
 Bench runs are named by their ``+test`` argument. The Murphi models are
 described in the model checking document, and their results stand in the runs
@@ -251,6 +252,21 @@ Later reading
      - ``outcomes`` (drives in either order, a single loss held by
        ``fail_b``), ``losses`` with the reference model's cases
      - passes
+   * - DR21
+     - ``rdata1_valid`` arrives 400 ps after the registers' mean clock and
+       opens the crossbar's gate, whose clock comes about 200 ps before its
+       registers'. The enable missed by up to 34 ps, and the gate clocked a
+       buffer later to meet it made the read-data port registers late by up
+       to 78 ps against sign-off's 44.5 ps port skew. The read issue's
+       inferred gates on ``rdreq_ready`` did the same.
+     - serious
+     - No gate enable follows a port in the same cycle. The read-data skid
+       buffers run on the free clock and the crossbar's gate opens on their
+       valid flags. The request registers keep a hold multiplexer.
+     - sign-off's ``clocks`` and ``slack`` checks of the routed top;
+       ``crossing``, ``backpressure`` and ``workload`` (beats offered to an
+       idle crossbar); ``make check-power``
+     - passes on the whole run named in the README
 
 
 Mutants that the bench cannot see

@@ -342,7 +342,9 @@ slice               4      reset, a slot busy, the FIFO not empty, an
                            or a credit pulse, ``wake`` registered
 mapper group        1      reset, a descriptor being mapped or its reads
                            being issued
-crossbar group      1      reset, a beat, command or wake in flight
+crossbar group      1      reset, a beat in a read-data skid buffer or
+                           a channel register, a command or wake in
+                           flight
 spare path group    1      reset, a drain or spare beat held
 descriptor queue    1      reset, an entry held or ``desc_valid`` high
 tracker slot group  8      reset, a slot of the group busy or being
@@ -357,8 +359,18 @@ raises the slice's ``wake`` input in the cycle before each cycle in which
 whose output opens the gate for the edge that captures the beat. The credit
 register is included in the enable, because a credit pulse that is set as the
 FIFO empties must still be cleared at the next edge. An idle engine then clocks
-only the register port, the CSRs, the synchronizers, the wake logic and the
-gates' own enables.
+only the register port, the CSRs, the synchronizers, the wake logic, the
+read-data skid buffers and the gates' own enables.
+
+A gate's enable must arrive before the gate's own clock, which comes earlier
+than its registers' clock by the tree below the gate, about 200 ps at SS for
+the crossbar's registers along the spine. No enable therefore follows a port's
+valid or ready in the same cycle. The read-data skid buffers at the south pins
+(1,084 flip-flops) run on the free clock, and the crossbar's gate opens on
+their registered valid flags. A beat offered while the crossbar is idle is
+taken into the skid buffer, and its valid flag opens the gate for the next
+edge, as before. The read issue's request registers, whose load follows
+``rdreq_ready``, keep a hold multiplexer and get no gate of their own (DR21).
 
 Resets
 ------
@@ -786,8 +798,9 @@ With the first gating plan the tracker table (about 3,700), the slice pin
 registers (about 2,200) and the descriptor queue stayed ungated, about 21% of
 all flip-flops, which put idle at 16 to 19% of full load (DR10). With the gates
 above, an idle engine clocks only about 300 flip-flops in the register port,
-the CSRs, the synchronizers and the wake logic, under 1% of the total, and the
-trunk of the clock tree up to the 16 gates. Idle power is then mostly leakage,
+the CSRs, the synchronizers and the wake logic, and the 1,084 flip-flops of the
+read-data skid buffers, about 3% of the total, and the trunk of the clock tree
+up to the 16 gates. Idle power is then mostly leakage,
 which the gates do not change. The idle run's power against the workload's
 gives the figure.
 

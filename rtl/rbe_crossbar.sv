@@ -135,8 +135,10 @@ module rbe_crossbar (
     endcase
   endfunction
 
-  // crossbar group gate
-  assign activity = |rdata_valid | |head_valid | |stage_valid | |north_valid | cmd_valid | |cmd_pending;
+  // Crossbar group gate. The skid buffers at the pins run on the free clock,
+  // so the enable comes from registered state and never from rdata*_valid,
+  // which arrives too late in the cycle for a gate early in the tree.
+  assign activity = |head_valid | |stage_valid | |north_valid | cmd_valid | |cmd_pending;
 
   rbe_clock_gate u_gate (
     .clk         (core_clk),
@@ -181,7 +183,7 @@ module rbe_crossbar (
 
     // Data registers load whether or not a beat is offered, so that the
     // input valid reaches the valid flags alone.
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge core_clk) begin
       if (pop[s] || !head_valid[s]) begin
         head[s]       <= skid_valid[s] ? skid[s] : incoming[s];
         head_fresh[s] <= !skid_valid[s];
