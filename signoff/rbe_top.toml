@@ -1,5 +1,5 @@
 # Rebuild engine top, with the four slices as one hardened block
-include = "signoff/rbe_top.limits.toml"
+include = ["signoff/rbe_top.limits.toml", "signoff/rbe_top.bumps.toml"]
 design = "design.json"
 
 # the bench run whose activity gives power; the idle-power check runs test=idle
@@ -22,6 +22,12 @@ sdc = ["constraints/rbe_top_shift.sdc"]
 
 [power]
 workload = "$power_run"
+
+# The bump pads' feed points follow the die outline, and the floorplan
+# writes them again on every run.
+[[rebuilt]]
+committed = "signoff/rbe_top.bumps.toml"
+built = "build/rbe_top/bumps.toml"
 
 [[macro]]
 name = "fakeram_256x64"

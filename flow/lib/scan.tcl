@@ -192,3 +192,130 @@ proc scan_drop_ties {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# The next flop of a chain: the one scan input on a net, looked for through
+# buffers and inverters that repair put on it
+proc scan_next_flop {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "scan: [$net getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+proc scan_chain_flops {block index} {
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {[set flop [scan_next_flop $net]] ne ""} {
+    if {[llength $flops] > 100000} {
+      error "scan: chain $index does not end"
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Once the tree stands, the inner flops of each chain are put in order of
+# falling clock arrival, leaf by leaf, so that a scan input comes from a flop
+# clocked no earlier than its own. The chains were cut by place alone, and
+# their links between leaves missed hold by the leaves' skew: they took most
+# of the top's 26,000 hold buffers. First and last flops stay, and so does
+# the order of the flops on one leaf.
+proc scan_order_by_arrival {chains} {
+  set block [ord::get_db_block]
+  foreach index $chains {
+    set flops [scan_chain_flops $block $index]
+    if {[llength $flops] < 3} {
+      continue
+    }
+    set inner [lrange $flops 1 end-1]
+
+    set keyed {}
+    foreach flop $inner {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      set pin [get_pins [string map {[ \\[ ] \\]} [$flop getName]]/CLK]
+      set arrival [get_property $pin arrival_min_rise]
+      dict lappend arrivals $leaf $arrival
+      lappend keyed [list $leaf $flop]
+    }
+    set sorted {}
+    foreach item [lsort -index 0 $keyed] {
+      lassign $item leaf flop
+      set values [dict get $arrivals $leaf]
+      lappend sorted [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $flop]
+    }
+    set order [list [lindex $flops 0]]
+    foreach item [lsort -real -decreasing -index 0 $sorted] {
+      lappend order [lindex $item 1]
+    }
+    lappend order [lindex $flops end]
+
+    set changed 0
+    set dropped {}
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set flop [lindex $order $position]
+      set source [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
+      set si [$flop findITerm SI]
+      set old [$si getNet]
+      if {$old eq $source} {
+        continue
+      }
+      $si disconnect
+      $si connect $source
+      lappend dropped $old
+      incr changed
+    }
+    scan_drop_idle_buffers $dropped
+    unset arrivals
+    puts "scan: chain $index of [llength $order] flops in order of clock arrival, $changed scan inputs moved"
+  }
+}
+
+# Buffers left with no load once the scan inputs that they fed have moved
+proc scan_drop_idle_buffers {nets} {
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend nets [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/scan.tcl
 
 top_read_libraries
 read_db $build/3_place.odb
@@ -170,6 +171,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $late_gates clock gates moved below their first buffer"
 flow_report_timing 4_2_gates
+
+scan_order_by_arrival [concat $scan_core_chains $scan_register_chain]
+flow_report_timing 4_3_chains
 
 report_clock_skew > $build/reports/4_cts.skew.rpt
 report_clock_skew -hold -include_internal_latency >> $build/reports/4_cts.skew.rpt

@@ -106,7 +106,7 @@ $(TOP)/cts.stamp: FORCE | $(TOP)/3_place.odb
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call layout,flow/rbe_top/cts.tcl,$(TOP)/logs/4_cts.log)
-	grep -E '^(4_[0-9a-z_]+|cts):' $(TOP)/logs/4_cts.log
+	grep -E '^(4_[0-9a-z_]+|cts|scan):' $(TOP)/logs/4_cts.log
 
 $(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
 	$(call stamp,$(TOP)/4_cts.odb $(TOP_SDC) $(COMMON_SDC) $(TOP_BACK) flow/rbe_top/route.tcl tools/layout_hooks.tcl,)
