@@ -1,6 +1,7 @@
 # Command lines of synthesis (gatesyn), layout (laypnr), equivalence (eqcheck) and simulation (poppy)
 
-THREADS ?= 4
+# Layout results depend on the thread count, so it is fixed for every run.
+THREADS = 8
 
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_SS_LIBS = \
