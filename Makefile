@@ -200,17 +200,17 @@ bench:
 	signoff run signoff/rbe_slice.toml --only lock,design,bench --out $(BUILD)/signoff/rbe_slice.bench
 
 # CI: both levels' bench, coverage and mutants beside the slice's layout checks, with
-# 6 + 4 + 4 threads on the 15 cores
+# 4 + 3 + 8 threads on the 15 cores
 CI_TARGETS = ci-top ci-slice ci-layout
 
 ci:
 	$(MAKE) -j 3 $(CI_TARGETS)
 
 ci-top:
-	signoff run signoff/rbe_top.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rbe_top.ci
+	signoff run signoff/rbe_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rbe_top.ci
 
 ci-slice:
-	signoff run signoff/rbe_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rbe_slice.ci
+	signoff run signoff/rbe_slice.toml -j 3 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rbe_slice.ci
 
 ci-layout:
 	$(MAKE) -j 1 place equivalence early check-targets stage-faults
