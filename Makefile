@@ -230,12 +230,16 @@ include checks/checks.mk
 # Every level from the checkout to GDS, the whole sign-off of the slice and
 # then of the top, which reads the slice's run, and the project's own checks.
 # Outside CI. All steps run, and the target fails if any of them failed.
+# SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv,
+# after a change that moves them.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views top-gds
 	status=0; \
-	signoff run signoff/rbe_slice.toml -j 4 --out $(BUILD)/signoff/rbe_slice || status=1; \
-	signoff run signoff/rbe_top.toml -j 4 --out $(BUILD)/signoff/rbe_top || status=1; \
+	signoff run signoff/rbe_slice.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbe_slice || status=1; \
+	signoff run signoff/rbe_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbe_top || status=1; \
 	$(MAKE) scan-shift four-state || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
