@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The rebuild engine (``rbe_top``) is one hard block of about 342 x 462 um in ASAP7,
+The rebuild engine (``rbe_top``) is one hard block of 346.30 x 486.27 um in ASAP7,
 with four hardened slices inside it. It talks to the host on its north edge
 (descriptors, completions, register port) and to the drive DMA on its south
 edge (read requests, read data, spare writes). The ports and registers are
@@ -117,21 +117,41 @@ Scan is full, with 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits
 * The reset synchronizers' flops are not on any chain.
 * ``test_mode`` and ``scan_en`` must be 0 in functional use.
 
+Power
+-----
+
+The block is fed from bumps above it, one rail's bumps on a 50 um grid and
+the other rail's half a pitch away in both directions, 63 VDD and 60 VSS
+bumps with 16 um pads. Each column of bumps lands on five M9 straps of its
+rail, and M9 alternates between VDD and VSS every 25 um.
+``signoff/rbe_top.bumps.toml`` gives each pad's footprint as the points at
+which sign-off feeds the rails. The LEF's supply pins are only the M8 and M9
+strap ends at the die's edge, so the chip's bump map must follow the bump
+plan rather than the LEF. The static drop at TT on the workload's power is
+within 1.5% at the top and 1.0% in each slice (runs records "Clock tree,
+routing and GDS of the top" and "Whole sign-off run of the slice").
+
 Hand-off views
 --------------
 
-The Makefile builds the views of both levels, for the base design and for the
-revision with the drain age rule. They land in ``build/handoff/``.
+``make handoff`` builds the views of both levels and puts them in
+``build/handoff/rbe_slice`` and ``build/handoff/rbe_top``. The revision
+with the drain age rule is not made yet.
 
 =========  =================================================================
 view       contents
 =========  =================================================================
-GDS        the merged layout
+GDS        the merged layout (the top's holds the slices' layout; the SRAMs
+           are empty cells, as the kit ships them)
 LEF        the abstract, with pins and obstructions
-Liberty    one timing view for each corner (SS, TT, FF)
-netlist    the final Verilog netlist
-SPEF       the extracted parasitics for each corner
-SDC        the constraints for each mode (``func``, ``shift``)
+Liberty    one timing view for each corner (SS, TT, FF), each written in a
+           session of its own
+netlist    the routed Verilog netlist
+SPEF       the extracted parasitics; the kit has one set of extraction
+           rules, so one file serves every corner
+SDC        the constraints for each mode (``func``, ``shift``) and the
+           common file that both source
+bumps      the top's bump plan as sign-off's feed points
 =========  =================================================================
 
 The SRAM macros have typical Liberty views only, so every timing and power
