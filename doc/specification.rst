@@ -42,6 +42,12 @@ routing layers                 slices M1 to M5, top up to M7, M8 and M9 power
 cells (estimate)               25,000 per slice, 17,000 of the top's own
 =============================  ==============================================
 
+The RTL is frozen at commit 7075167. From then on the slice keeps its outline
+of 137.43 x 233.55 um (5:3), set at 52% utilization from the first synthesis,
+and the top its die of 346.30 x 486.27 um, with 10.53 um channels between the
+slices and a 61.5 um spine. A later change to the RTL needs a reason from a
+report, a review or a failing test.
+
 The port budgets of ``rbe_top`` are 400 ps for read data, since the drive DMA
 sits across the die, 445 ps for read requests, 355 ps for spare writes, 320 ps
 for descriptors and completions and 2.0 ns for the register port. Each holds in
@@ -438,8 +444,15 @@ the top's own and bits ``4+4k+3`` to ``4+4k`` belong to slice ``k``. No chain
 mixes clocks, so the register port's ``reg_clk`` flip-flops (about 85) form one
 of the top's four chains and the top's core flip-flops share the other three. A
 slice's chains hold about 1,500 to 2,100 flip-flops each and the top's core
-chains about 2,500 to 2,800, which gives a shift of about 28 us for each
-pattern at 10 ns.
+chains about 3,900, which gives a shift of about 39 us for each pattern at
+10 ns.
+
+A chain is cut from the placed flops and stitched once they are placed. In a
+slice, the flops behind one clock gate follow one another. At the top the
+chains cross the branches of 16 gates, so once the clock tree stands, each
+chain's inner flops are put in order of falling clock arrival, leaf by leaf.
+A scan input then never comes from a flop clocked later than its own, and a
+link between two leaves needs no hold buffer.
 
 Floorplan
 ---------
@@ -833,11 +846,24 @@ macro                  power    count  total
 total                                  70.4 mW
 =====================  =======  =====  ===============
 
-M8 and M9 carry power over the whole top and are fed from bumps on a 50 um
-pitch for each rail, about 55 bumps per rail over the die. Sign-off feeds each
-rail over the footprint of its 16 um bump pads on M9, because a single point
-for each bump reads about twice the drop (DR15). The slices route signals up to
-M5 and take their supply from M5 pins.
+M8 and M9 carry power over the whole top. Each rail's bumps stand on a 50 um
+grid, and the two grids lie half a pitch apart in both directions, centred on
+the die, which gives 63 VDD and 60 VSS bumps on the 346.30 x 486.27 um die.
+Under each column of bumps M9 runs as five 1.8 um straps at a 3 um step, which
+the 16 um pad covers, so M9 alternates between VDD and VSS every 25 um. M8
+crosses these columns in groups of three such straps, every 25 um for each
+rail. The kit allows no wire wider than 2 um on M8 and M9. Sign-off feeds each
+rail over the footprint of its pads on M9, 25 points on each pad, because a
+single point for each bump reads about twice the drop (DR15). The floorplan
+writes these points from the die outline.
+
+Below M8, M7 and M6 straps at a 10.8 um pitch carry the current to the spine's
+M5 straps and rows and to the slices' M5 supply pins, which run the slices'
+full height at a 5.4 um pitch. A 0.12 um M5 strap has 3.9 ohm per um, and the
+drop analysis takes a slice's current in at the middle and the ends of each
+strap. A pair of 0.544 um M6 straps therefore crosses each row of slices at its
+middle, and another runs just inside each slice edge that the regular M6
+straps leave more than 1.5 um away.
 
 Design decisions
 ----------------

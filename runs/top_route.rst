@@ -265,3 +265,100 @@ setup +30.9 ps and hold +0.1 ps in the functional mode, both passing, but a
 clock skew of 241.6 ps at SS over all 47,285 sinks of ``core_clk`` (earliest a
 slice SRAM at 456.7 ps, latest a top register at 698.4 ps) against the
 specification's 100 ps, and 698.4 ps of insertion against 450 ps.
+
+Port registers, drop and hold buffers
+-------------------------------------
+
+The three misses of that run had causes in the design rather than in the
+router's settings, and each was taken up at the stage that made it. Every
+trial below rebuilt the top from synthesis on the same slice views (about a
+minute at eight threads) and was judged by ``signoff run --only clocks,slack``
+and ``--only ir``, each in a folder of its own.
+
+*Drop.* Sign-off fed each rail over its M9 pin shapes, which pdngen put at the
+north and south edges of the die, so the current crossed up to 243 um of M9.
+The spine's middle read 12.2% as well, so the grid as a whole and not the
+slices' connection was at fault. The grid now follows the bump plan: each
+rail's bumps on a 50 um grid, the two grids half a pitch apart and centred on
+the die, five 1.8 um M9 straps under each column of bumps and M8 across them
+in threes. The floorplan writes the 16 um pads' footprints as feed points,
+which signoff/rbe_top.toml includes. The remaining drop sat in the slices'
+own M5 straps: the analysis joins a hardened block's current to the middle
+and the ends of each of its supply pin shapes, and a full-height 0.12 um M5
+strap between there and the next M6 crossing carried 0.44 mA over 7.4 um,
+12.6 mV on its own::
+
+  M5 segment 323.196, 113.704 to 323.196, 121.095 um: 0.44 mA, 12.6 mV
+  M5 segment 204.204, 232.120 to 204.204, 237.858 um: 0.46 mA, 10.3 mV (VSS, a slice's top edge)
+
+A pair of M6 straps (VSS and VDD) now crosses each row of slices at its
+middle, and another runs just inside each slice edge that the regular M6
+straps leave more than 1.5 um away (the two edges along the channel).
+
+*Port skew and the gates' enables.* The crossbar's gate opened on
+``rdata*_valid``, 400 ps into the cycle, while its own clock came about
+200 ps before its registers': the gate's enable missed, and the cure of
+moving the gate below its first buffer left it driving that buffer's load
+(167 ps of slew), which made the read-data skid registers late. The read
+issue's inferred gates did the same with ``rdreq_ready``. The skid buffers
+now run on the free clock, so the crossbar's gate opens on registered valid
+flags, and synthesis leaves the request registers without a gate (review row
+DR21). No gate then needed to be moved or delayed.
+
+*Hold buffers.* The top's chains were cut by place alone and mixed the
+branches of 16 gates, and 6,473 endpoints, most of them scan inputs, took
+13,493 buffers in one round on global routes. After the tree, the flow now
+orders each chain's inner flops by falling clock arrival, leaf by leaf, so
+that no scan input comes from a flop clocked later than its own. In the first
+trial this moved 7,300 scan inputs, and the buffers in front of scan inputs
+fell from 10,762 to about 800. Most of the others stood on the read-data
+paths into the late skid registers and on the slices' drain outputs into the
+spare path, and about 6,800 of them went with the RTL change (8,963 hold
+buffers in all, 780 of them on scan inputs).
+
+.. list-table:: Trials on the routed top (sign-off's figures; ps unless given)
+   :header-rows: 1
+
+   * - trial
+     - setup
+     - hold
+     - port skew at SS
+     - drop VDD / VSS
+     - hold buffers
+     - rows
+   * - whole run of 1080ee5 (pins at the die edge)
+     - 12.4
+     - 7.6
+     - 78.4, 50 registers over
+     - 13.1% / 13.0%
+     - 25,835
+     - 41.1%
+   * - bump feeds, chains by arrival, request registers ungated
+     - -1.4
+     - 3.6
+     - 61.4, 846 over
+     - 2.31% / 2.54%
+     - 15,888
+     - 37.7%
+   * - skid registers without gates (synthesis), M6 pair at the slices'
+       middle
+     - -6.7
+     - 9.6
+     - 50.9, 455 over
+     - pass / 1.89%
+     - not counted
+     - not counted
+   * - skid buffers on the free clock (RTL), M6 pairs also at the channel
+       edges, 0.544 um wide
+     - 38.3
+     - 5.6
+     - 12.6, none over
+     - 0.97% / 1.43%
+     - 8,963
+     - 34.6%
+
+The setup misses of the middle trials were on input paths (``rdata1_data``
+into a skid register, ``rdreq_ready`` into ``u_read_issue.pending``), where
+registers clocked off the mean either took hold buffers that set-up could not
+afford or lost part of the port budget. The last trial is the flow of commit
+7ab4f58. The limit on the drop is 1.5%, so VSS keeps 0.07 points.
