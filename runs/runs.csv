@@ -50,3 +50,6 @@ top_route_signoff2,2026-12-22,09b40d4-dirty,rbe_top,detailed route,24.9,0.0,4.8,
 top_route_trial_1817,2026-12-22,09b40d4-dirty,rbe_top,detailed route,21.0,0.0,4.5,0,0,,"trial folder, slice views of 18:17; hold repair's buffer cap lifted after it stopped at 8,020 buffers (-14.3 ps hold before)"
 top_signoff_final,2026-12-22,1080ee5,rbe_top,sign-off,12.4,0.0,7.6,0,0,168396,"whole run on the final slice's views: 27 checks pass, clocks (port skew 78.4 ps) and ir (13.1%) fail; die area"
 slice_signoff_final,2026-12-22,20e863a,rbe_slice,sign-off,261.7,0.0,10.0,0,0,32097,"whole run: SIGNOFF PASS; die area"
+top_trial_bumps,2026-12-22,6f4ce40-dirty,rbe_top,sign-off partial,-1.4,,3.6,0,,168396,"bump feeds, chains by clock arrival, request registers ungated: port skew 61.4 ps (846 of 2011 over), drop 2.31% VDD and 2.54% VSS, 15,888 hold buffers, rows 37.65%"
+top_trial_skid_ungated,2026-12-22,58a3e92-dirty,rbe_top,sign-off partial,-6.7,,9.6,0,,168396,"skid registers without inferred gates, M6 pair at the slices' middle: port skew 50.9 ps (455 over), VSS drop 1.89%, VDD passes"
+top_trial_skid_free_clock,2026-12-22,7ab4f58,rbe_top,sign-off partial,38.3,0.0,5.6,0,,168396,"skid buffers on the free clock, M6 pairs at middles and channel edges: port skew 12.6 ps, drop 0.97% VDD and 1.43% VSS, 8,963 hold buffers, rows 34.58%"
