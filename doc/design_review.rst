@@ -97,8 +97,7 @@ Review of the architecture
        once the resets have acted, a stripe rebuilt exactly); sign-off's
        netlist simulation of every bench run from three random starts and
        from all ones
-     - passes (the netlist simulation in the slice's whole run; the top's
-       is listed in the README)
+     - passes (the netlist simulations in both levels' whole runs)
    * - DR7
      - ``spare0_ready`` is low when slice 1 drains its last slot. The beat
        waits in the output register, no slot is busy, the gate closes and the
@@ -182,8 +181,8 @@ Review of the architecture
      - minor
      - Sign-off feeds each rail over its pads' footprint.
      - the ``ir`` check of the top's whole sign-off run
-     - fails, 13.1% on VDD at slice 1; the top's grid and feeds are not yet
-       designed for the slices' current (listed in signoff/pending)
+     - passes, 0.97% on VDD and 1.43% on VSS with the pads' footprints fed
+       (13.1% when fed at the die's edge)
 
 Later reading
 -------------

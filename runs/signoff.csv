@@ -20,16 +20,16 @@ rbe_top,bench_cycles,31808
 rbe_top,bench_idle_end_ns,4838
 rbe_top,bench_idle_start_ns,2171.1
 rbe_top,bench_rebuild_beats_per_cycle,1.757
-rbe_top,cell_area_um2,9091.2
+rbe_top,cell_area_um2,7623.44
 rbe_top,core_area_um2,29377.1
 rbe_top,die_area_um2,168396
 rbe_top,excepted_endpoints,698
 rbe_top,exceptions,17
-rbe_top,hold_slack_ns,0.007635
+rbe_top,hold_slack_ns,0.005552
 rbe_top,max_delays_ns,15.889
 rbe_top,period_ns,0.889
-rbe_top,power_mw,194.083
-rbe_top,setup_slack_ns,0.01237
-rbe_top,synth_cells,31076
-rbe_top,timed_endpoints,52699
-rbe_top,wire_length_um,866974
+rbe_top,power_mw,193.23
+rbe_top,setup_slack_ns,0.038315
+rbe_top,synth_cells,31050
+rbe_top,timed_endpoints,52695
+rbe_top,wire_length_um,866777

@@ -72,3 +72,13 @@ Excerpt of the report::
 
 The DRC deck ran on 68 of the die's 336 windows, as the command draws them;
 the other windows were not checked in this run.
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` rebuilt the slice from a fresh clone
+of commit a6c8c1b, at the layout's fixed eight threads, and its whole run gave
+SIGNOFF PASS again in 25 minutes, with every figure of runs/signoff.csv
+unchanged: setup +261.7 ps, hold +10.0 ps, drop 0.40%, port skew 16.1 ps,
+clock skew 40.2 ps. The clone has no locked limits beside it, so its lock
+check had nothing to compare (26 checks passed, lock not applicable).

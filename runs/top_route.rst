@@ -362,3 +362,55 @@ into a skid register, ``rdreq_ready`` into ``u_read_issue.pending``), where
 registers clocked off the mean either took hold buffers that set-up could not
 afford or lost part of the port budget. The last trial is the flow of commit
 7ab4f58. The limit on the drop is 1.5%, so VSS keeps 0.07 points.
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` then ran on a fresh clone of commit
+a6c8c1b with an empty build folder, at eight layout threads: synthesis,
+both levels to GDS, the slice's views, the slice's whole run, the top's whole
+run, the netlist simulations and the project's own checks. The slice came out
+the same as before to the last figure, and the top's routed DEF was the same
+file as that of the last trial above. The slice's run took 25 minutes and the
+top's 63, both with ``-j 4``. The top's drc, which runs beside the other
+checks, took all 63 minutes. The clone has no locked limits beside it, so its lock
+check had nothing to compare; the project's own checkout compares them.
+
+Excerpt of the top's report::
+
+  PASS  rebuilt      1 of 1 items passed
+  PASS  crossings    9 of 9 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD at the 1575 points of power.sources; VSS at the 1500 points of power.sources
+  PASS  gatesim      22 of 22 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+          note: 255269 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed
+  PASS  goals        1 of 1 items passed
+  SIGNOFF PASS rbe_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+.. list-table:: Main figures of the top's whole run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst over both modes
+     - +38.3 ps at SS (``rdreq_ready`` into ``u_read_issue.pending[8]``)
+   * - hold slack, worst over both modes
+     - +5.6 ps at FF (``rdata1_data[213]`` into a skid register)
+   * - port skew
+     - 12.6 ps at SS against 44.5 ps, no port register over
+   * - clock slew at TT
+     - 38.4 ps against 60 ps
+   * - static drop at TT
+     - 0.97% on VDD, 1.43% on VSS (10.0 mV at ``u_slice3``) against 1.5%
+   * - power on the workload
+     - 193.2 mW, 179.9 mW of it in the macros and the slices
+   * - cells
+     - 31,050 of the top's own after synthesis, 139,808 at both levels
+   * - wire
+     - 867 mm, no router violation, DRC and LVS pass
