@@ -138,8 +138,8 @@ Review of the architecture
        pin registers behind the slice gate with a wake input a cycle ahead.
      - ``make check-power``: sign-off's power check on the routed netlists
        with the ``idle`` run's activity against the ``workload`` run's
-     - passes, 6.3% (2.95 of 46.9 mW), measured on the top routed on the
-       slice's earlier views
+     - passes, 11.9% (5.54 of 46.61 mW); the read-data skid buffers, on the
+       free clock since DR21, raised it from 6.3%
    * - DR11
      - A 140 x 210 um slice at 52% leaves 4,050 um2 beside the macros against
        about 4,500 um2 of cells.
@@ -264,8 +264,10 @@ Later reading
        valid flags. The request registers keep a hold multiplexer.
      - sign-off's ``clocks`` and ``slack`` checks of the routed top;
        ``crossing``, ``backpressure`` and ``workload`` (beats offered to an
-       idle crossbar); ``make check-power``
-     - passes on the whole run named in the README
+       idle crossbar); ``make check-power``, since the skid buffers now clock
+       while the engine is idle
+     - passes (port skew 12.6 ps, setup +38.3 ps; idle power 11.9% against
+       15%)
 
 
 Mutants that the bench cannot see

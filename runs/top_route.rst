@@ -414,3 +414,33 @@ Excerpt of the top's report::
      - 31,050 of the top's own after synthesis, 139,808 at both levels
    * - wire
      - 867 mm, no router violation, DRC and LVS pass
+
+The project's own checks ran on the same two whole runs (``make
+own-checks``)::
+
+  CHECK utilization_slice PASS 54.15% 49%..58%
+  CHECK utilization_top PASS 34.58% 40%
+  CHECK vt_share_slice PASS 0.00% 35%
+  CHECK vt_share_top PASS 0.00% 35%
+  CHECK idle_power PASS 11.88% 15%
+  CHECK ir_total PASS 1.828% 2.5%
+  CHECK flat_setup_func PASS 11.4ps 0ps
+  CHECK clock_skew_SS FAIL 122.8ps 100ps
+  CHECK clock_insertion_SS FAIL 540.8ps 450ps
+  CHECK flat_hold_func PASS 2.9ps 0ps
+  CHECK clock_skew_FF PASS 73.1ps 100ps
+  CHECK flat_setup_shift PASS 5408.3ps 0ps
+  CHECK flat_hold_shift PASS 2.9ps 0ps
+
+``make signoff`` therefore ended with a failure status after 115 minutes, on
+these two misses alone, and every step ran. Idle power went from 6.3% to
+11.9% (the top's own idle power from 2.36 to 4.95 mW), because the read-data
+skid buffers now clock in every cycle. Across the levels the skew fell from
+241.6 to 122.8 ps and the insertion from 698.4 to 540.8 ps, with the top's
+registers no longer held back by late gates. The earliest sink is still a
+slice SRAM (418.0 ps) and the latest is now the clock pin of the spare map
+``u_spare_path.g_map[0]`` (540.8 ps), whose own buffer hangs beside a flop
+32 um away. Hanging the spare maps' buffers a level higher in the tree would
+take some of that skew back; it was not tried. The insertion bound cannot be
+met with the slices' own trees of 300 to 420 ps. Both misses stand in
+signoff/pending.
