@@ -440,7 +440,13 @@ skid buffers now clock in every cycle. Across the levels the skew fell from
 registers no longer held back by late gates. The earliest sink is still a
 slice SRAM (418.0 ps) and the latest is now the clock pin of the spare map
 ``u_spare_path.g_map[0]`` (540.8 ps), whose own buffer hangs beside a flop
-32 um away. Hanging the spare maps' buffers a level higher in the tree would
-take some of that skew back; it was not tried. The insertion bound cannot be
-met with the slices' own trees of 300 to 420 ps. Both misses stand in
-signoff/pending.
+32 um away. A trial in a folder of its own hung the top's six SRAM buffers
+two levels above their flops' leaves instead of one (``--only
+parasitics,slack,clocks,electrical`` and ``make check-flat`` on it): slack
+and clocks still passed (setup +47.1 ps, hold +5.4 ps), and the skew fell to
+105.8 ps and the insertion to 525.3 ps, but the latest sink was then a
+register inside slice 2 (525.3 ps) against the same slice SRAM at 419.5 ps.
+What is left of the skew lies between a slice's own SRAMs and its flops, so
+the next step is in the slice's tree, and the trial was not kept. The
+insertion bound cannot be met with the slices' own trees of 300 to 420 ps.
+Both misses stand in signoff/pending.
