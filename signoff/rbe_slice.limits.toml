@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline kept from RTL freeze: 52% utilization of the first synthesis's cells, taps and
+# macros gives 32,097 um2 (146.3 x 219.4 um at 3:2).
+[[goal]]
+figure = "die_area_um2"
+max = 32100

@@ -81,3 +81,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rebuild_beats_per_cycle"
 min = 1.6
+
+# Outline kept from RTL freeze: the four slices 2x2 around the spine, channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 168400
