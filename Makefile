@@ -142,8 +142,9 @@ picture: $(SLICE)/3_place.png $(SLICE)/5_route.png $(TOP)/3_place.png
 	convert $(TOP)/3_place.png -resize 600x -colors 64 doc/images/rbe_top_place.png
 
 # Floorplan and scan targets, held on the placed slice and shown to fail on a
-# macro turned away from its partner and on a scanned synchronizer flop
-TARGET_FAULTS = macro_turned synchronizer_scanned
+# macro turned away from its partner, on one off the M4 track grid and on a
+# scanned synchronizer flop
+TARGET_FAULTS = macro_turned macro_off_track synchronizer_scanned
 
 check-targets: $(SLICE)/3_place.odb
 	$(call check_targets,$(SLICE)/3_place.def,$(SLICE)/logs/check_targets.log) || { grep TARGET $(SLICE)/logs/check_targets.log; exit 1; }

@@ -6,8 +6,10 @@ working concrete cases through it against its targets: ordinary operation,
 limits, errors and mode changes, and the area, timing and power budgets. Each
 finding below has its failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
-DR16 to DR20 come from a later reading of the architecture, and DR21 from the
-top's first whole sign-off run.
+DR16 to DR20 come from a later reading of the architecture, DR21 from the
+top's first whole sign-off run, and DR22 and DR23 from a review of the slice's
+rearranged banks (P banks west, Q banks east), given only the requirements and
+the changed floorplan.
 
 Bench runs are named by their ``+test`` argument. The Murphi models are
 described in the model checking document, and their results stand in the runs
@@ -268,6 +270,31 @@ Later reading
        while the engine is idle
      - passes (port skew 12.6 ps, setup +38.3 ps; idle power 11.9% against
        15%)
+   * - DR22
+     - Read with no stages of its own, "a drain reads only in a cycle with no
+       fold read in F1 or write in F3" admits a drain whose macro read falls
+       at the edge of a fold's read (granted a cycle earlier) or write
+       (granted three cycles earlier).
+     - minor
+     - The rule is judged in the drain's grant cycle, with the drain's read at
+       the end of the next cycle, as the specification's drain pipeline
+       states and the RTL does.
+     - the bank's ``read_apart_from_write`` and the slice's
+       ``drain_apart_from_fold_read`` and ``drain_apart_from_fold_write``
+       assertions in every bench run; ``stream_drain``
+     - passes
+   * - DR23
+     - At 3:2 the north macros at ``219.4 - 84 = 135.4`` um stand 2,820.83 M4
+       pitches above the south ones, so one row's 1,068 pins would lie off
+       the M4 tracks, and 219.4 um is not a whole number of rows.
+     - minor
+     - The floorplan rounds the outline down to whole sites and rows (146.286
+       x 219.240 um) and puts each macro row on the M4 grid (north at
+       135.216 um).
+     - the routed slice at 3:2 (no router violation, runs record "Clock tree
+       and routing of the slice"); ``make check-targets`` in CI holds every
+       SRAM on the M4 track grid, and fails on one moved 5 nm off it
+     - passes
 
 
 Mutants that the bench cannot see

@@ -36,16 +36,18 @@ static IR drop                 at most 2.5% per rail, 1.0% in a slice and
                                1.5% at the top
 Vt mix                         LVT free, SLVT at most 35% of cells at each
                                level
-slice outline                  5:3 at 52% utilization (asked: about 3:2)
+slice outline                  3:2 at 52% utilization
 channels between slices        at most 12 um
 routing layers                 slices M1 to M5, top up to M7, M8 and M9 power
-cells (estimate)               25,000 per slice, 17,000 of the top's own
+cells, synthesized             27,200 per slice, 31,050 of the top's own,
+                               corrected from the planned 25,000 and 17,000
 =============================  ==============================================
 
-The RTL is frozen at commit 7075167. From then on the slice keeps its outline
-of 137.43 x 233.55 um (5:3), set at 52% utilization from the first synthesis,
-and the top its die of 346.30 x 486.27 um, with 10.53 um channels between the
-slices and a 61.5 um spine. A later change to the RTL needs a reason from a
+The RTL is frozen at commit 7075167. From then on the slice keeps its area,
+at most 32,100 um2 (146.286 x 219.240 um at 3:2), set at 52% utilization from
+the first synthesis, and the top its die of at most 168,400 um2 (364.01 x
+459.00 um), with 11.88 um channels between the slices and a 61.5 um spine.
+A later change to the RTL needs a reason from a
 report, a review or a failing test.
 
 The port budgets of ``rbe_top`` are 400 ps for read data, since the drive DMA
@@ -531,9 +533,10 @@ with a lane of logic of at least 8 um on each side, so that their pins face
 the logic. That sets the spine at 61.45 um, with the cells at 27% of it. The
 slices came out at 146.34 x 219.51 um, and the channel at 11.61 um kept the
 north slices on the placement grid, for a die of 364.07 x 459.27 um. With the
-slice at 5:3 (137.43 x 233.55 um, see below) the spine is 61.51 um, the
-channel 10.53 um and the die 346.30 x 486.27 um (runs record "Clock tree,
-routing and GDS of the top").
+slice rounded down to 146.286 x 219.240 um (see below) the spine is 61.51 um,
+the channel 11.88 um and the die 364.01 x 459.00 um. For a while the slice
+stood 5:3 (137.43 x 233.55 um), with a die of 346.30 x 486.27 um (runs record
+"Clock tree, routing and GDS of the top").
 
 The top's standard-cell rows lie only in the spine, around its macros, and the
 slices fill most of the die, so a utilization over the whole core says little
@@ -565,26 +568,28 @@ pins need about 41 um, about the spine's width.
 Slice
 ~~~~~
 
-Each slice is a rectangle of 5:3 with its tall side along the spine, at 52%
+Each slice is a rectangle of 3:2 with its tall side along the spine, at 52%
 utilization counted as standard cells, taps and macros over the core. The
-requirement asks for about 3:2; the reason for the taller outline is given
-below. The eight macros stand upright in two rows, the P banks (0 and 1) along
-the north edge and the Q banks (2 and 3) along the south edge. The two macros
-of a bank face each other across a channel, the west one mirrored so that both
-pin edges face the channel. The channel holds the bank's read-data register,
-the register of its last write, the forwarding select and the XOR, which keeps
-the read-modify-write loop local. The two bank pairs of a row stand side by
-side east of an 18 um strip along the west pin edge, 4 um apart.
+eight macros stand upright in two rows along the north and south edges. The P
+banks (0 and 1) stand in the west column and the Q banks (2 and 3) in the east
+one, so bank 0 is north west, bank 1 south west, bank 2 north east and bank 3
+south east. The two macros of a bank face each other across a channel, the
+west one mirrored so that both pin edges face the channel. The channel holds
+the bank's read-data register, the register of its last write, the forwarding
+select and the XOR, which keeps the read-modify-write loop local. The two
+columns stand east of an 18 um strip along the west pin edge, 4 um apart.
 
-The free area is that strip, the two bank channels of each row and the band
-between the rows. The band holds the pin registers, the input FIFO, the fold
-term, the solve stage and the drain, and it carries every signal between the
-west and the east bank pairs. About 1,050 nets cross the middle of the slice,
-where the band runs between the macros of banks 0 and 1 (and 2 and 3): the
-fold terms of the east banks (256 P bits and 256 Q bits) going east, and the
-east banks' read data (512 bits) coming back to the solve stage. Only M2 and
-M4 run east and west below M5. Beside each bank's arbiter the floorplan keeps
-free room for the late change below.
+The free area is that strip, the four bank channels and the band between the
+rows. The band holds the pin registers, the input FIFO, the fold term, the
+solve stage and the drain. With the P banks west and the Q banks east, the P
+fold term serves only the west banks and the Q fold term only the east ones.
+A fold therefore crosses the middle of the band once, on its Q side, and a
+drain's Q read data crosses once after the select between banks 2 and 3. After
+placement about 760 nets cross the middle, against about 1,600 when the P banks
+stood in the north row and the Q banks in the south row (runs record "Clock
+tree and routing of the slice"). Only M2 and M4 run east and west below M5.
+Beside each bank's arbiter the floorplan keeps free room for the late change
+below.
 
 The slice's 566 pins (288 inputs and 278 outputs) lie on the west edge on M4,
 one every 0.192 um, which takes about 109 um of the edge, centred on the
@@ -604,20 +609,24 @@ the scan flops swapped in (runs record "Synthesis"), which sets the outline::
     macros     8 * 16.72 * 84                      = 11,236 um2
     cells      5,358, and 2% for taps               =  5,465 um2
     core       (11,236 + 5,465) / 0.52             = 32,117 um2
-    5:3        sqrt(32,117 * 1.7) = 233.6,  32,117 / 233.6 = 137.4 um
+    3:2        sqrt(32,117 / 1.5) = 146.3 um wide,  219.5 um tall
 
-The band is the height left by the two macro rows, ``233.6 - 2 * 84 = 65.6``
-um. At 3:2 (146.3 x 219.5 um) it was 51.5 um, which gives 1,072 M4 tracks at
-the 0.048 um pitch for the 1,050 crossing nets, with M2 mostly taken by the
-cells' own pins. There the router left 111 to 1,035 shorts and spacing faults
-in the band beside the macros of banks 0 and 2, and at 1.6:1 still 71, while
-at 5:3 it closed with none (runs record "Slice routing"). The other way to
-close at 3:2 is in the RTL: the Q multiply of the east banks' terms done on
-their side of the band, so that a beat's data crosses once, and the east
-banks' read data narrowed to the solve stage's 128 bits before it crosses.
-That would halve the crossing and is left for a later change.
+Both sides are rounded down to the site and row grids, to 146.286 um (2,709
+sites) and 219.240 um (812 rows), which keeps the core at 32,072 um2, inside
+the 32,100 um2 kept from the RTL freeze. The north macros then stand at
+135.216 um, a multiple of the 0.048 um M4 pitch, and the band is 51.2 um high,
+which gives 1,066 M4 tracks.
 
-A bank channel is ``(137.4 - 18 - 4 * 16.72 - 4) / 2 = 24.3`` um wide. It
+The first routed slices kept the P banks in the north row and the Q banks in
+the south row. At 3:2 the router then left 111 to 1,035 shorts and spacing
+faults in the band, where about 1,050 nets of the east banks crossed its
+middle, and at 1.6:1 still 71, while a 5:3 outline closed with none. A
+change in the RTL would also have halved the crossing (the Q multiply of the
+east banks done on their side of the band, and their read data narrowed to
+the solve stage's 128 bits before it crosses). The rearranged banks do the
+same without an RTL change.
+
+A bank channel is ``(146.3 - 18 - 4 * 16.72 - 4) / 2 = 28.7`` um wide. It
 holds about 790 flip-flops and 512 select and XOR cells, about 400 um2 with
 buffers, which fills it to about 20% over the 84 um macro height. The macros'
 267 signal pins on each channel edge lie at a 0.288 um pitch on M4, which the

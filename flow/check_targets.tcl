@@ -236,6 +236,17 @@ if {$design eq "rbe_slice"} {
     verdict "orientation bank $bank" [expr {$west_faces && $east_faces && $level}] \
       "[$west getName] [$west getOrient], [$east getName] [$east getOrient]"
   }
+
+  # The macros' M4 pins lie 12 nm past a multiple of the 48 nm track pitch
+  # from the macro's lower edge, so an upright macro must stand on a multiple
+  # of the pitch and a flipped one half a pitch off it.
+  foreach macro $macros {
+    set offset [expr {[[$macro getBBox] yMin] % 48}]
+    set wanted [expr {[$macro getOrient] in {R0 MY} ? 0 : 24}]
+    verdict "track grid [$macro getName]" [expr {$offset == $wanted}] \
+      [format "%s at y %.3f um, %d nm past the M4 pitch (planned %d)" [$macro getOrient] \
+        [expr {[[$macro getBBox] yMin] / 1000.0}] $offset $wanted]
+  }
 }
 
 # scan chains: each runs from scan_in[i] to scan_out[i], and every scan flop

@@ -105,9 +105,69 @@ to global routes with the other settings unchanged:
 
 A layer adjustment of 0.25, as the kit's own flow sets, gave 7,530 edges over
 at 3:2 and 2,978 at 5:3, so that figure alone does not tell which routes. The
-slice now stands 5:3 (137.43 x 233.55 um), which the specification records
-against the requirement's "about 3:2". The RTL change that would let it go
-back is described there.
+slice then stood 5:3 (137.43 x 233.55 um) until the banks were rearranged.
+
+The banks rearranged
+--------------------
+
+The density and blockage trials moved the crowd without cutting it. Its cause
+is the arrangement of the banks. With P banks 0 and 1 in the north row and Q
+banks 2 and 3 in the south row, the banks that serve beat positions with
+``j[1] = 1`` (1 and 3) both stood east of the middle. Every fold term and all
+read data of those banks therefore crossed the middle of the band. We now put
+the P banks in the west column and the Q banks in the east one (bank 0 north
+west, bank 1 south west, bank 2 north east, bank 3 south east). The fold term
+for P then serves only the west banks and the one for Q only the east banks,
+so a fold crosses the middle once, on its Q side, and the drain's Q read data
+crosses once after the select between banks 2 and 3. The RTL does not change.
+
+We counted the nets whose global routes on M2 or M4 cross the middle of the
+band, between the two bank columns, after placement (a scratch script over the
+route guides, which is not kept in the project). Both 3:2 runs have the same
+outline, 146.286 x 219.240 um, with the band 51.2 um high, which gives 1,066
+M4 tracks.
+
+.. list-table:: Placement and global routes at 3:2, and the 5:3 slice
+   :header-rows: 1
+
+   * - figure
+     - 5:3, old arrangement
+     - 3:2, old arrangement
+     - 3:2, P west and Q east
+   * - nets crossing the middle of the band
+     - 1,768
+     - 1,614
+     - 756
+   * - M4 routes across the middle, against tracks
+     - 1,340 of 1,364
+     - 1,121 of 1,066
+     - 661 of 1,066
+   * - wire after placement
+     - 520,741 um
+     - 544,549 um
+     - 444,637 um
+   * - M4 use over the slice
+     - 30.0%
+     - 30.6%
+     - 24.6%
+   * - WNS on global routes after placement
+     - +285.2 ps
+     - not read
+     - +247.9 ps
+
+The rearranged slice went through the tree and routing at the first attempt.
+Global routing after the repairs had no overflow, and the router finished
+with no violation::
+
+  5_1_global: wns 142.2 ps, tns 0.0 ps, hold 10.0 ps
+  5_route: 0 violations left by the router
+  5_route: wns 192.7 ps, tns 0.0 ps, hold 10.1 ps
+  5_route: fast corner, setup 361.5 ps, hold 10.1 ps
+
+The placed utilization is 52.7%, and the clock tree builder reports 554
+buffers with a latency of 288 to 303 ps, against 715 buffers and 318 to 331
+ps at 5:3. Hold repair added 3,736 buffers, against 2,306 at 5:3. These
+figures come from the flow at the commit that adds this section.
 
 Ports and slew
 --------------
@@ -118,10 +178,10 @@ with no buffer. The routing stage now puts a buffer on every port that meets
 logic (253), keeps them through repair, and repairs slew and capacitance on
 global routes before the last timing repair.
 
-Results
--------
+Results of the 5:3 slice
+------------------------
 
-.. list-table:: Slack by stage (ps), final flow
+.. list-table:: Slack by stage (ps), 5:3 flow
    :header-rows: 1
 
    * - stage
@@ -177,4 +237,4 @@ Results
      - not routed
      - 0 (the LEF has no rules)
 
-The figures come from the flow at the commit that adds this record.
+These figures come from the 5:3 flow of commit a6c8c1b.

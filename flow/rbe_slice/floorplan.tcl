@@ -12,7 +12,8 @@ flow_read_constraints
 scan_swap_flops $scan_flop_map $scan_exclude
 
 # Outline from the cell area at the target utilization, 3:2 with the tall
-# side along the spine. Taps add about one cell in 25 um of row.
+# side along the spine. Taps add about one cell in 25 um of row. Both sides
+# round down, to stay inside the outline kept from the RTL freeze.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -30,8 +31,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area * 1.02 + $macro_area) / $target_utilization}]
 set site_width 0.054
 set row_height 0.270
-set width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set height [expr {round($width * $aspect_ratio / $row_height) * $row_height}]
+set width [expr {floor(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+set height [expr {floor($width * $aspect_ratio / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform/openRoad/make_tracks.tcl

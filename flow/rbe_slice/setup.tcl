@@ -33,10 +33,7 @@ set pin_layer M4
 
 # outline
 set target_utilization 0.52
-# The band between the macro rows carries about 1,050 nets east and west on
-# M2 and M4 alone. At 3:2 its 52 um left the router 71 to 1,035 shorts and
-# spacing faults there, so the slice stands 5:3, which gives it 65 um.
-set aspect_ratio 1.7
+set aspect_ratio 1.5
 set pin_column_width 18.0
 set macro_halo 2.0
 set macro_track_pitch 0.048
@@ -45,8 +42,10 @@ set macro_track_pitch 0.048
 # names, whose brackets the database may escape
 set macro_master fakeram_256x128
 set bank_pattern {^g_bank\\?\[(\d)\\?\]\.}
-set north_banks {0 1}
-set south_banks {2 3}
+# P banks in the west column and Q banks in the east one, so that only the
+# Q side of a fold or a drain crosses the middle of the band
+set north_banks {0 2}
+set south_banks {1 3}
 
 # Room for the arbiter's late change. The arbiter is logic alone, so its
 # place is taken from the bank's control registers that its grants load.

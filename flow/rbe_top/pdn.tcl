@@ -95,6 +95,29 @@ foreach row $rows_y {
     }
   }
 }
+# A pair beside a slice edge that lies on the core's edge moves inwards until
+# it fits inside the core.
+set core_top [ord::dbu_to_microns [$core yMax]]
+set pair_extent [expr {2 * $pair_width + 0.096}]
+set pairs [lmap y $pairs {expr {min($y, $core_top - $pair_extent + $pair_half)}}]
+
+# A pair that would meet a group of the core grid's M6 straps moves just
+# past it, to the nearer side, since pdngen drops straps that break spacing.
+proc clear_of_core_m6 {y} {
+  set low [expr {$y - $::pair_half}]
+  set high [expr {$low + $::pair_extent}]
+  set group [expr {$::core_y + $::m6_offset + round(($low - $::core_y - $::m6_offset) / $::m6_pitch) * $::m6_pitch}]
+  foreach start [list [expr {$group - $::m6_pitch}] $group [expr {$group + $::m6_pitch}]] {
+    set end [expr {$start + 0.672}]
+    if {$high > $start - 0.2 && $low < $end + 0.2} {
+      set above [expr {$end + 0.2 + $::pair_half}]
+      set below [expr {$start - 0.2 - $::pair_extent + $::pair_half}]
+      return [expr {abs($above - $y) < abs($below - $y) ? $above : $below}]
+    }
+  }
+  return $y
+}
+set pairs [lmap y $pairs {clear_of_core_m6 $y}]
 foreach y $pairs {
   add_pdn_stripe -grid core -layer M6 -nets {VSS VDD} -width $pair_width -spacing 0.096 \
     -pitch [expr {2 * $die_y}] -number_of_straps 1 -offset [expr {$y - $pair_half - $core_y}]
@@ -139,9 +162,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set middle [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  foreach net {VDD VSS} side {1 -1} {
-    if {![grid_covers M6 $net $x [expr {$middle + $side * $pair_half}]]} {
-      error [format "pdn: no %s strap on M6 across the middle of %s at %.3f um" $net [$inst getName] $middle]
+  foreach net {VDD VSS} {
+    set found 0
+    for {set step -40} {$step <= 40 && !$found} {incr step} {
+      set found [grid_covers M6 $net $x [expr {$middle + $step * 0.05}]]
+    }
+    if {!$found} {
+      error [format "pdn: no %s strap on M6 within 2 um of the middle of %s at %.3f um" $net [$inst getName] $middle]
     }
   }
 }
