@@ -71,6 +71,15 @@ $(TOP)/1_synth.v: $(TOP)/synth.stamp
 	cp $(TOP)/synth/netlist.v $@
 	grep -E '^(cells|registers|area) ' $(TOP)/synth/synth.log
 
+# Standard cells, flip-flops and macros of each unit, for the size tables of
+# the specification
+.PHONY: unit-sizes
+unit-sizes: $(SLICE)/1_synth.v $(TOP)/1_synth.v
+	python3 flow/lib/unit_sizes.py --netlist $(SLICE)/synth/netlist.v --lib $(SYNTH_SS_LIBS) $(SLICE_MACRO_LIBS) > $(SLICE)/synth/units.txt
+	python3 flow/lib/unit_sizes.py --netlist $(TOP)/synth/netlist.v --lib $(SYNTH_SS_LIBS) $(TOP_MACRO_LIBS) \
+	  --block $(SLICE)/synth/netlist.v > $(TOP)/synth/units.txt
+	cat $(SLICE)/synth/units.txt $(TOP)/synth/units.txt
+
 # Slice layout
 floorplan: $(SLICE)/2_floorplan.odb
 place: $(SLICE)/3_place.odb $(SLICE)/3_place.png

@@ -1,15 +1,6 @@
-# Libraries of the top at SS and FF, for the stages from the clock tree on
+# The top's stages from the clock tree on read the shared slow and fast corners
+source [file dirname [info script]]/../lib/corners.tcl
 
 proc top_read_libraries {} {
-  read_lef $::tech_lef
-  foreach lef [concat $::cell_lefs $::macro_lefs] {
-    read_lef $lef
-  }
-  define_corners slow fast
-  foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::fast_libs {
-    read_liberty -corner fast $lib
-  }
+  flow_read_corners
 }

@@ -24,9 +24,6 @@ set slow_libs [list \
   $platform/lib/NLDM/fakeram_256x64.lib \
   $platform/lib/NLDM/fakeram7_256x32.lib \
   $slice_views/rbe_slice_SS.lib]
-# Hold is repaired at FF. The SRAMs have a typical view alone, which serves
-# both corners under the constraints' 10% macro derate.
-set fast_libs [string map [list _SS_ _FF_ rbe_slice_SS rbe_slice_FF] $slow_libs]
 
 # The RVT buffers are read only for the port driver that the constraints name.
 set dont_use_cells [list {*x1p*_ASAP7*} {*xp*_ASAP7*} DFFHQx4_* DFFLQ* {*_ASAP7_75t_R}]

@@ -1,6 +1,7 @@
 # Slice views and the top's layout
 SLICE_VIEWS = $(SLICE)/views
 VIEW_CORNERS = SS TT FF
+VIEW_FLOW = flow/lib/views.tcl flow/lib/corners.tcl
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/rbe_slice_$(corner).lib)
 TOP_VIEWS = $(SLICE_VIEWS)/rbe_slice.lef $(VIEW_LIBS)
 TOP_FLOW = flow/rbe_top/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl
@@ -20,7 +21,7 @@ views: $(TOP_VIEWS)
 # VIEW_STAGE=4_cts takes them from the slice with its clock tree instead.
 VIEW_STAGE ?= 5_route
 $(SLICE)/views.stamp: FORCE | $(SLICE)/$(VIEW_STAGE).odb
-	$(call stamp,$(SLICE)/$(VIEW_STAGE).odb $(wildcard $(SLICE)/$(VIEW_STAGE).spef) $(SLICE_SDC) $(COMMON_SDC) flow/rbe_slice/setup.tcl flow/rbe_slice/views.tcl,$(VIEW_CORNERS) $(VIEW_STAGE))
+	$(call stamp,$(SLICE)/$(VIEW_STAGE).odb $(wildcard $(SLICE)/$(VIEW_STAGE).spef) $(SLICE_SDC) $(COMMON_SDC) flow/rbe_slice/setup.tcl flow/rbe_slice/views.tcl $(VIEW_FLOW),$(VIEW_CORNERS) $(VIEW_STAGE))
 
 $(SLICE_VIEWS)/rbe_slice_%.lib: export VIEW_STAGE := $(VIEW_STAGE)
 
@@ -92,7 +93,7 @@ top-check-targets: $(TOP)/3_place.odb
 	done
 
 # Clock tree, routing and GDS
-TOP_BACK = $(TOP_FLOW) flow/rbe_top/corners.tcl
+TOP_BACK = $(TOP_FLOW) flow/rbe_top/corners.tcl flow/lib/corners.tcl
 
 $(TOP)/%: export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
@@ -151,7 +152,7 @@ top-route-picture: $(TOP)/5_route.png
 TOP_OWN_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/rbe_top_$(corner).lib)
 
 $(TOP)/views.stamp: FORCE | $(TOP)/5_route.odb
-	$(call stamp,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_VIEWS) $(TOP_SDC) $(COMMON_SDC) flow/rbe_top/setup.tcl flow/rbe_top/views.tcl,$(VIEW_CORNERS))
+	$(call stamp,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_VIEWS) $(TOP_SDC) $(COMMON_SDC) flow/rbe_top/setup.tcl flow/rbe_top/views.tcl $(VIEW_FLOW),$(VIEW_CORNERS))
 
 $(TOP)/views/rbe_top_%.lib: export VIEW_CORNER = $*
 $(TOP)/views/rbe_top_%.lib: $(TOP)/views.stamp
