@@ -171,14 +171,15 @@ Each of the 64 slots holds these fields.
 field                  bits   use
 =====================  =====  ==============================================
 stripe                 32     completion, spare addresses
-width                  5      ``W`` at admission
+surviving strips       4      strips to read less one, which marks the last
+                              beat
 first lost position    4      coefficients, spare map 0
 second lost position   4      coefficients, spare map 1
 two lost               1      one or two lost strips
-state                  3      free, reading, solve due, draining, and the
-                              wait for the two end-of-slot reports
+state                  5      busy, solve due, solve taken, spare writes
+                              done, slice done
 beats received         9      up to ``15 * 32 = 480``
-total                  58     ``64 * 58 = 3,712`` flip-flops
+total                  59     ``64 * 59 = 3,776`` flip-flops
 =====================  =====  ==============================================
 
 The table is clocked through eight gates, one for each group of eight slots
@@ -504,10 +505,11 @@ The 5 um margin on each side holds the pins and the ends of the power straps.
 It also lets a wire from an M5 pin climb to M6 or M7 before it crosses a
 slice, which routes only up to M5.
 
-The spine's width is set by its six macros and the top's own cells. With
-7,500 flip-flops at 0.36 um2 and 9,500 logic cells at 0.12 um2 (the averages
-of the slice estimate below), the top's 17,000 cells take about 3,900 um2, and
-4,100 um2 with the fuller flip-flop count derived below. The four tiles stand
+The spine's width is set by its six macros and the top's own cells. The plan
+put the top's 17,000 cells (7,500 flip-flops at 0.36 um2 and 9,500 logic cells
+at 0.12 um2, the averages of the slice estimate below) at about 3,900 um2. The
+first synthesis gave 31,050 cells and 11,846 flip-flops, about 6,100 um2 after
+the scan swap, and the spine below is sized from that. The four tiles stand
 upright as a 2x2 block of 33.4 x 84 um and the spare maps side by side as
 16.7 x 42 um. With 2 um halos the macros take 4,250 um2.
 
@@ -627,8 +629,8 @@ the solve stage's 128 bits before it crosses). The rearranged banks do the
 same without an RTL change.
 
 A bank channel is ``(146.3 - 18 - 4 * 16.72 - 4) / 2 = 28.7`` um wide. It
-holds about 790 flip-flops and 512 select and XOR cells, about 400 um2 with
-buffers, which fills it to about 20% over the 84 um macro height. The macros'
+holds about 524 flip-flops and 512 select and XOR cells, about 350 um2 with
+buffers, which fills it to about 17% over the 84 um macro height. The macros'
 267 signal pins on each channel edge lie at a 0.288 um pitch on M4, which the
 channel's M4 tracks meet directly.
 
@@ -929,8 +931,8 @@ Idle power
 Without a rebuild running, standard-cell power must be at most 15% of full
 load, because the controller's enclosure budget counts idle power and the
 engine is idle most of its life. At full load all flip-flops are clocked. The
-engine has 24,000 to 33,000 flip-flops in the slices (the budget and the count
-above) and 7,500 to 8,600 in the top.
+engine has 35,488 flip-flops in the four slices and 11,846 in the top (the
+synthesized counts above).
 
 With the first gating plan the tracker table (about 3,700), the slice pin
 registers (about 2,200) and the descriptor queue stayed ungated, about 21% of

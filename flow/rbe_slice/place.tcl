@@ -60,7 +60,21 @@ proc room_clear_of_taps {block x y side} {
   return $best
 }
 
+proc taps_inside {block x1 y1 x2 y2} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      if {[$box xMax] / 1000.0 > $x1 && [$box xMin] / 1000.0 < $x2 && [$box yMax] / 1000.0 > $y1 && [$box yMin] / 1000.0 < $y2} {
+        incr found
+      }
+    }
+  }
+  return $found
+}
+
 set side [expr {sqrt($change_room_um2)}]
+set rooms {}
 foreach bank [concat $north_banks $south_banks] {
   if {![info exists arbiter_x($bank)]} {
     error "place: no arbiter cells found for bank $bank"
@@ -68,8 +82,39 @@ foreach bank [concat $north_banks $south_banks] {
   set count [llength $arbiter_x($bank)]
   set y [expr {[tcl::mathop::+ {*}$arbiter_y($bank)] / $count}]
   set x [room_clear_of_taps $block [expr {[tcl::mathop::+ {*}$arbiter_x($bank)] / $count}] $y $side]
-  create_blockage -region [list [expr {$x - $side / 2}] [expr {$y - $side / 2}] [expr {$x + $side / 2}] [expr {$y + $side / 2}]]
+  lappend rooms [list [expr {$x - $side / 2}] [expr {$y - $side / 2}] [expr {$x + $side / 2}] [expr {$y + $side / 2}]]
   puts [format "place: room for bank %d's arbiter at %.1f %.1f" $bank $x $y]
+}
+
+# The rooms stay empty until the change, so the rows between two rooms
+# side by side would have no tap of their own. Such rooms become one.
+set merged 1
+while {$merged} {
+  set merged 0
+  for {set first 0} {$first < [llength $rooms] && !$merged} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $rooms] && !$merged} {incr second} {
+      lassign [lindex $rooms $first] ax1 ay1 ax2 ay2
+      lassign [lindex $rooms $second] bx1 by1 bx2 by2
+      if {$ay2 <= $by1 || $by2 <= $ay1} {
+        continue
+      }
+      set gap_x1 [expr {min($ax2, $bx2)}]
+      set gap_x2 [expr {max($ax1, $bx1)}]
+      if {[taps_inside $block $gap_x1 [expr {max($ay1, $by1)}] $gap_x2 [expr {min($ay2, $by2)}]] > 0} {
+        continue
+      }
+      set union [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+      if {[taps_inside $block {*}$union] > 0} {
+        error "place: the rooms at [lindex $rooms $first] and [lindex $rooms $second] leave rows without a tap"
+      }
+      set rooms [lreplace [lreplace $rooms $second $second] $first $first $union]
+      set merged 1
+      puts [format "place: rooms joined into %.1f %.1f to %.1f %.1f, with no tap between them" {*}$union]
+    }
+  }
+}
+foreach room $rooms {
+  create_blockage -region $room
 }
 
 if {[flow_check_stage 3_1_global 1 0] > 0} {

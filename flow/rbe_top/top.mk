@@ -50,7 +50,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	grep -E '^floorplan: (cells|spine)' $(TOP)/logs/2_floorplan.log
 
 $(TOP)/place.stamp: FORCE | $(TOP)/2_floorplan.odb
-	$(call stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(COMMON_SDC) $(TOP_FLOW) flow/rbe_top/place.tcl,)
+	$(call stamp,$(TOP)/2_floorplan.odb $(VIEW_LIBS) $(TOP_SDC) $(COMMON_SDC) $(TOP_FLOW) flow/rbe_top/place.tcl,)
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call layout,flow/rbe_top/place.tcl,$(TOP)/logs/3_place.log)
@@ -103,14 +103,14 @@ top-route: $(TOP)/5_route.odb
 top-gds: $(TOP)/6_final.gds
 
 $(TOP)/cts.stamp: FORCE | $(TOP)/3_place.odb
-	$(call stamp,$(TOP)/3_place.odb $(TOP_SDC) $(COMMON_SDC) $(TOP_BACK) flow/rbe_top/cts.tcl tools/layout_hooks.tcl,)
+	$(call stamp,$(TOP)/3_place.odb $(VIEW_LIBS) $(TOP_SDC) $(COMMON_SDC) $(TOP_BACK) flow/rbe_top/cts.tcl tools/layout_hooks.tcl,)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call layout,flow/rbe_top/cts.tcl,$(TOP)/logs/4_cts.log)
 	grep -E '^(4_[0-9a-z_]+|cts|scan):' $(TOP)/logs/4_cts.log
 
 $(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
-	$(call stamp,$(TOP)/4_cts.odb $(TOP_SDC) $(COMMON_SDC) $(TOP_BACK) flow/rbe_top/route.tcl tools/layout_hooks.tcl,)
+	$(call stamp,$(TOP)/4_cts.odb $(VIEW_LIBS) $(TOP_SDC) $(COMMON_SDC) $(TOP_BACK) flow/rbe_top/route.tcl tools/layout_hooks.tcl,)
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call layout,flow/rbe_top/route.tcl,$(TOP)/logs/5_route.log)
