@@ -210,11 +210,12 @@ bench:
 	signoff run signoff/rbe_slice.toml --only lock,design,bench --out $(BUILD)/signoff/rbe_slice.bench
 
 # CI: both levels' bench, coverage and mutants beside the slice's layout checks, with
-# 4 + 3 + 8 threads on the 15 cores
+# 4 + 3 + 8 threads on the 15 cores, and then the ECO revision's bench
 CI_TARGETS = ci-top ci-slice ci-layout
 
 ci:
 	$(MAKE) -j 3 $(CI_TARGETS)
+	$(MAKE) ci-eco
 
 ci-top:
 	signoff run signoff/rbe_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rbe_top.ci
@@ -230,6 +231,9 @@ clean-slice:
 
 # the top level
 include flow/rbe_top/top.mk
+
+# the late change (ECO revision)
+include eco/eco.mk
 
 # netlist simulations
 include tb/gate/gate.mk

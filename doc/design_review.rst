@@ -9,7 +9,7 @@ specification (or the reason for none) and the test or run that covers it.
 DR16 to DR20 come from a later reading of the architecture, DR21 from the
 top's first whole sign-off run, and DR22 and DR23 from a review of the slice's
 rearranged banks (P banks west, Q banks east), given only the requirements and
-the changed floorplan.
+the changed floorplan. DR24 was found when the late change was written.
 
 Bench runs are named by their ``+test`` argument. The Murphi models are
 described in the model checking document, and their results stand in the runs
@@ -168,8 +168,11 @@ Review of the architecture
      - minor
      - A waiting flag beside the counter, with the encoding in the
        specification.
-     - a bench run of the late change with eight losses and then a win
-     - not yet, the late change is not made
+     - the ECO revision's slice bench (``age_sweep``: seven losses and a
+       normal win, and eight losses and a win over a fold, at both bank
+       pairs; ``age_heavy``; ``age_reset``), which fails on the rule one
+       loss early (``make eco-fault``)
+     - passes on the ECO revision's RTL
    * - DR14
      - The locked ceiling of 50,000 cells allows a synthesized slice of twice
        the estimate.
@@ -298,6 +301,18 @@ Later reading
        and routing of the slice"); ``make check-targets`` in CI holds every
        SRAM on the M4 track grid, and fails on one moved 5 nm off it
      - passes
+   * - DR24
+     - The age rule in the arbiter alone. Each bank's read row follows the
+       fold's request, to keep grants off the address path. An aged drain
+       that wins while the fold at the FIFO head still asks would read the
+       fold's row, and 10 of 11 bench runs gave wrong spare data.
+     - serious
+     - The ECO revision's arbiter also gives the read-row select, the fold's
+       request unless the drain has aged, still from registers alone. The
+       patch changes ``rbe_slice`` by one line.
+     - the ECO revision's bench (every top bench run and the slice bench's
+       runs), the patched pipeline model (seeded faults 6 and 7)
+     - passes on the ECO revision's RTL
 
 
 Mutants that the bench cannot see

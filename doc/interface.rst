@@ -686,3 +686,80 @@ slot on the done channel once the slot's last drain beat has been accepted.
      - 0
      - 0
      - 1
+
+Drain age rule
+--------------
+
+Two revisions of the slice are delivered. The frozen design gives a fold
+priority over a drain read on a bank in every cycle. The ECO revision adds the
+age rule of the specification (Drain age rule): a drain read that has lost
+eight cycles running wins over the fold at the FIFO head. The rule changes
+only when a slice's drain reads and folds take their banks. Every port, every
+field, the data of each spare write, and the order rules above are the same
+in both revisions. What changes at the ports is timing: when drain beats and
+spare writes leave, and when beat credits come back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - requests
+     - frozen revision
+     - ECO revision
+   * - a drain read and a fold on the same bank pair in one cycle
+     - the fold wins
+     - the fold wins, unless the drain has lost eight cycles running. The fold
+       then waits until the drain has been granted.
+   * - wait of a drain read in the slice
+     - no bound. A fold read or write-back on its banks in every cycle holds
+       it off, as a slice that takes one beat per cycle in order does.
+     - at most 10 cycles
+   * - drain beats of a slot with ``drain_ready`` held high
+     - no bound
+     - at most 12 cycles apart with one lost strip, and a beat position's
+       two beats at most 15 cycles after the previous position's with two
+   * - folds of a slice fed in order at one beat per cycle
+     - never wait for a drain
+     - wait up to three cycles for each drain read that wins over them
+
+The bound of 10 cycles comes from the counter. A drain read loses eight
+cycles, and the bank then refuses folds. A fold granted before that still
+writes back, in one of the next two cycles at most, and the drain is granted
+in the first cycle without a write-back. It is granted in the eleventh cycle
+of its request at the latest. The folds of its bank pair wait from the eighth
+loss until that grant, which is at most three cycles. A slot with one lost
+strip asks for its next read two cycles after each read (one output, two
+cycles of the solve stage at ``SOLVE_BYTES`` = 16), so its drain beats leave at
+most 2 + 10 = 12 cycles apart. With two lost strips the next read is asked
+four cycles after a read, or five when the result queue is still full, which
+gives 15.
+
+At the top these bounds reach the spare-write streams through the spare
+path, which adds a fixed latency and the sharing of a stream by two slices.
+The specification (Drain age rule) gives the measured intervals of both
+revisions.
+
+The slice bench holds each revision to its rule cycle by cycle, and it relies
+on this timing at the slice ports, which is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - cycle
+   * - a beat or command sent with ``beat_valid`` in cycle ``c`` reaches the
+       FIFO head, if the FIFO is empty
+     - ``c + 2``
+   * - an entry leaves the FIFO in cycle ``k``, and its ``beat_credit``
+       pulse comes
+     - ``k + 1``
+   * - a command leaves the FIFO in cycle ``k`` while no drain runs, and the
+       drain asks for its first read
+     - ``k + 5``
+   * - a read of a slot with one lost strip is granted in cycle ``g``, and
+       the drain asks for the next one
+     - ``g + 2``
+   * - a read is granted in cycle ``g``, and its first drain beat is offered
+       with ``drain_ready`` held high
+     - ``g + 7``

@@ -283,8 +283,9 @@ words arrive.
 A slice that takes one beat per cycle in order leaves the drain no bank cycle
 at all, because each bank pair has a fold read or write in each cycle. This is
 why drains can starve under heavy interleave, and the late change below
-addresses it. Because the fold path can always be refused by its arbiter, the
-age rule changes the arbiter alone.
+addresses it. The fold path can always be refused by its arbiter, so the age
+rule changes the arbiter and the select of each bank's read row, which in the
+frozen revision follows the fold's request rather than its grant.
 
 Memories
 --------
@@ -1018,30 +1019,98 @@ Drain age rule (late change)
 ----------------------------
 
 The bank arbiter gives folds priority over drains. The next stepping adds an
-age rule to ``rbe_bank_arbiter`` alone. A drain that has lost arbitration
-eight cycles running wins the next one. This stops spare writes from starving
-under heavy interleave. It costs about 60 gates and a 3-bit counter per bank.
-The rule awaits approval, and both revisions are delivered.
+age rule to ``rbe_bank_arbiter``. A drain that has lost arbitration eight
+cycles running wins the next one. This stops spare writes from starving under
+heavy interleave. It costs about 60 gates and a 3-bit counter per bank. The
+rule awaits approval, so both revisions are delivered: the frozen design
+without the rule, and the ECO revision with it.
 
-A loss is a cycle in which the drain asks for the bank and is not granted.
-The rule needs nine states (no loss up to eight losses), one more than a 3-bit
-counter holds, so each arbiter keeps a flag beside the counter that is set
-while the drain's request waits (DR13).
+A loss is a cycle in which the drain asks for the bank and is not granted,
+whether a fold read or a write-back holds the bank. The rule needs nine states
+(no loss up to eight losses), one more than a 3-bit counter holds, so each
+arbiter keeps a flag beside the counter that is set while the drain's request
+waits (DR13). In the RTL they are ``loss_flag`` and ``loss_count`` of each
+``g_bank[x].u_arbiter``, with a synchronous reset.
 
 ====  =======  ==============================================================
 flag  counter  state
 ====  =======  ==============================================================
 0     000      the drain is not waiting
 1     c        the drain has lost ``c + 1`` cycles running, ``c`` from 0 to 6
-1     111      eight losses, and folds are refused on this bank until the
-                drain is granted
+1     111      eight losses or more, and folds are refused on this bank until
+               the drain is granted
 ====  =======  ==============================================================
 
 A grant, or a cycle without a drain request, returns the arbiter to flag 0 and
 counter 0. A fold already past F1 still writes back, so after eight losses the
-drain's read takes place in the first cycle without such a write, at most two
-cycles later. Banks ``x`` and ``2 + x`` always serve the same folds and drains,
-so their two arbiters step together.
+drain is granted in the first cycle without such a write, at most two cycles
+later, and the counter stays at 111 until then. A drain read therefore waits
+at most ten cycles. Banks ``x`` and ``2 + x`` always serve the same folds and
+drains, so their two arbiters step together.
+
+The rule cannot stay inside the arbiter alone. A bank's read row is selected
+by the fold's request, not by its grant, so that no grant reaches the address
+path (Fold pipeline). Without the rule a drain is granted only when no fold
+asks for its banks, and the select always names the drain's row when the drain
+reads. An aged drain is granted while the fold at the FIFO head still asks,
+and the bank would then read the fold's row. A patch of the arbiter alone
+gives wrong spare data in every top bench run that carries traffic. The
+arbiter therefore has a third output, ``fold_select``, which is the fold
+request while no drain is aged, and ``rbe_slice`` selects each bank's read row
+with it. The select still comes from registers alone. This adds four AND gates
+and moves the select of the 32 read-row bits.
+
+The frozen design's RTL, testbench and scripts stay as they are. The ECO
+revision's RTL, testbench and reference model are patches in ``eco/``, which
+``make eco-src`` applies to a copy under ``build/eco/src``, and
+``signoff/rbe_slice_eco.toml`` signs off the copy's function with the slice's
+limits. The patched benches take the define ``RBE_AGE_RULE`` for the ECO
+revision and check each revision against its own rule, so
+``make eco-frozen-bench`` also runs them on the frozen RTL.
+
+==================  ==========================================================
+run                 what it checks
+==================  ==========================================================
+``age_sweep``       slice bench. Bursts of 1 to 14 beats reach the FIFO head
+                    from four phases to a drain request on banks 0 and 2 and
+                    on banks 1 and 3. Drains lose 0 to 10 cycles, some lose
+                    seven and then win with no fold asking, and some win over
+                    a fold after eight.
+``age_heavy``       slice bench. Beats of four slots interleaved in pairs keep
+                    both bank pairs busy in every cycle while a slot drains.
+                    With the rule every drain read waits at most ten cycles,
+                    without it the drain waits for the stream to end.
+``age_reset``       slice bench. A core reset while the drain has lost two to
+                    five cycles. The next drain must again lose eight before
+                    it wins over a fold.
+``stream_drain``    top bench. With the rule the earlier stripes of slice 0
+                    are written to spare while the later ones stream in order.
+``workload``        top bench. Prints the longest interval between two spare
+                    writes of one stripe beside the throughput.
+==================  ==========================================================
+
+The slice bench drives one slice at its own ports and keeps a cycle model of
+its input FIFO, bank arbitration and drain reads. Every credit and every drain
+beat must come in the cycle that the model gives, with the data that the
+model's P and Q sums give. The directed runs are an extra bench of the sign-off
+configuration, so its coverage and mutant checks run them. With the threshold
+one loss early all three fail (``make eco-fault``). The pipeline model
+checks the rule at a limit of one loss, with the read-row select, and its seeded
+faults 6 (select by the request alone) and 7 (no refusal of an aged drain's
+banks) are both found.
+
+The figures below compare the two revisions. Intervals and waits are in
+cycles, and the cycle model's estimate is the mean of seeds 1 to 3 at
+``SOLVE_BYTES`` = 16.
+
+======================================  ======  ========
+figure                                  frozen  age rule
+======================================  ======  ========
+throughput, workload (beats per cycle)  1.757   1.727
+longest spare-write interval, workload  255     13
+longest drain read wait, slice bench    518     10
+throughput estimate, cycle model        1.747   1.738
+======================================  ======  ========
 
 The change is an ECO on the routed slice. The clock tree, the macros and the
 power grid stay frozen, with at most 300 cells added or moved. Spare cells are
