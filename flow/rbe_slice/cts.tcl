@@ -9,8 +9,18 @@ flow_read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# The SRAMs leave the clock net while the tree is built. On a tree of their
-# own they were clocked far from the registers that feed and read them.
+# Leaves aim at 55 ps of slew at SS, about 40 ps at TT. At the libraries' own
+# aim of 33 ps every inferred gate drove a row of leaf buffers instead of its
+# 18 to 32 flops, one stage more on every path.
+set clock_max_slew 55
+set tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# The SRAMs leave the clock net while the tree is built. As sinks of the tree
+# they set its depth from the die's north and south edges, about 50 ps later
+# for every register.
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -21,52 +31,100 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -no_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters {*}$tree_options
 
-# The buffers of the tree below one net, with the net that drives each
-proc clock_buffers_below {net} {
-  set found {}
+# The loads of a net, its driver left out
+proc net_loads {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend found [list $inst $net]
-      lappend found {*}[clock_buffers_below [[$inst findITerm Y] getNet]]
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
     }
   }
-  return $found
+  return $loads
+}
+
+# The builder puts a second buffer between the root buffer at the pin and the
+# root gate, which it moves to the middle of its registers. The root buffer
+# drives that wire itself, and every register gains one stage, about 16 ps.
+set root_loads [net_loads [[$block findBTerm core_clk] getNet]]
+if {[llength $root_loads] == 1 && [string match BUF* [[[[lindex $root_loads 0] getInst] getMaster] getName]]} {
+  set root_output [[[lindex $root_loads 0] getInst] findITerm Y]
+  set loads [net_loads [$root_output getNet]]
+  set second [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$second getMaster] getName]]} {
+    set second_net [[$second findITerm Y] getNet]
+    foreach iterm [net_loads $second_net] {
+      $iterm disconnect
+      $iterm connect [$root_output getNet]
+    }
+    puts "cts: [$second getName] taken out between the root buffer and the root gate"
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $second_net
+  }
 }
 
 proc box_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The SRAMs' clock pins lie at the die's north and south edges, far from any
-# register. Each gets a buffer of its own beside the pin, fed from the net
-# that feeds the tree's nearest buffer, so that it arrives with the
-# registers around it and behind the same gate.
-set tree [clock_buffers_below [$block findNet [lindex $macro_clocks 1]]]
-set macro_buffers {}
-foreach {inst old_name} $macro_clocks {
-  set pin [$inst findITerm clk]
-  lassign [box_center [$pin getBBox]] x y
-  set best {}
-  foreach item $tree {
-    lassign [box_center [[lindex $item 0] getBBox]] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance {*}$item]
+# The buffers of the tree below one net
+proc clock_buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+      lappend found {*}[clock_buffers_below [[$inst findITerm Y] getNet]]
     }
   }
-  lassign $best distance nearest feed
-  if {$feed eq ""} {
-    error "cts: no buffer of the tree on $old_name for [$inst getName]"
+  return $found
+}
+
+# The nets that can feed an SRAM's buffer: a tree buffer's output, its input,
+# and so on up to the gate
+proc clock_feeds {buffer} {
+  set feeds [list [[$buffer findITerm Y] getNet]]
+  set driver [$buffer findITerm Y]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    lappend feeds [$input getNet]
+    set driver [[$input getNet] getFirstOutput]
   }
+  return $feeds
+}
+
+# The SRAMs' clock pins lie at the die's north and south edges, away from
+# the registers. Each gets a buffer of its own beside the pin, fed at first
+# from the nearest buffer of the tree behind the same gate.
+set trees {}
+foreach {inst gated} $macro_clocks {
+  if {![dict exists $trees $gated]} {
+    dict set trees $gated [clock_buffers_below [$block findNet $gated]]
+  }
+}
+set macro_buffers {}
+foreach {inst gated} $macro_clocks {
+  set pin [$inst findITerm clk]
+  lassign [box_center [$pin getBBox]] x y
+  set nearest {}
+  foreach candidate [dict get $trees $gated] {
+    lassign [box_center [$candidate getBBox]] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $candidate]
+    }
+  }
+  if {$nearest eq {}} {
+    error "cts: no buffer of the tree on $gated for [$inst getName]"
+  }
+  lassign $nearest distance tree_buffer
+  set feeds [clock_feeds $tree_buffer]
   set name [$inst getName]
   regsub -all {[^A-Za-z0-9]+} [string map {{u_sram.u_macro} {}} $name] _ label
   set net [odb::dbNet_create $block clknet_macro_$label]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$label]
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect [lindex $feeds 0]
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set macro_box [$inst getBBox]
@@ -76,37 +134,76 @@ foreach {inst old_name} $macro_clocks {
   set buffer_y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers $inst $buffer
-  puts [format "cts: %s clocked by its own buffer from %s, whose buffer stood %.1f um away" $name [$feed getName] [expr {$distance / 1000.0}]]
+  lappend macro_buffers $inst $buffer $feeds
+  puts [format "cts: %s clocked by its own buffer from %s, which stood %.1f um away" $name [$tree_buffer getName] [expr {$distance / 1000.0}]]
 }
 global_connect
 detailed_placement
 
-# A buffer fed from a deep net comes late, so it moves up the tree until the
-# SRAM's clock arrives no later than the registers' mean plus a few ps.
+# Each SRAM buffer moves up or down its chain of feeds until the SRAM's clock
+# arrives within a few ps of the registers' mean. Estimates from placement
+# priced the long nets to the die's edges 25 to 40 ps later than the routed
+# wires do, which left the SRAMs early, so the arrivals are taken on global
+# routes.
 set ::clock_tree_built 1
-estimate_parasitics -placement
-set mean [mean_clock_arrival core_clk slow]
-foreach pin [get_pins -hierarchical */clk] {
-  set clock_pin([get_full_name $pin]) $pin
+
+# The registers' mean arrival, taken late like the SRAMs' own
+proc register_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
 }
-foreach {inst buffer} $macro_buffers {
-  set pin $clock_pin([string map {\\ {}} [$inst getName]]/clk)
-  for {set step 0} {$step < 4} {incr step} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival - $mean < $macro_clock_late} {
-      break
+
+array set position {}
+array set tried {}
+foreach {inst buffer feeds} $macro_buffers {
+  set position($inst) 0
+}
+for {set round 0} {$round <= 4} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set mean [register_mean_arrival]
+  if {$round == 4} {
+    break
+  }
+  set moved 0
+  foreach {inst buffer feeds} $macro_buffers {
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/clk]
+    set gap [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set tried($inst,$position($inst)) $gap
+    set step [expr {$gap > $macro_clock_late ? 1 : $gap < -$macro_clock_late ? -1 : 0}]
+    set next [expr {$position($inst) + $step}]
+    if {$step == 0 || $next < 0 || $next >= [llength $feeds]} {
+      continue
+    }
+    # Between two feeds that both miss, the nearer one stays.
+    if {[info exists tried($inst,$next)]} {
+      if {abs($tried($inst,$next)) >= abs($gap)} {
+        continue
+      }
     }
     set input [$buffer findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
     $input disconnect
-    $input connect [[[$driver getInst] findITerm A] getNet]
-    estimate_parasitics -placement
+    $input connect [lindex $feeds $next]
+    set position($inst) $next
+    incr moved
   }
-  puts [format "cts: [$inst getName] clock at %.1f ps, registers' mean %.1f ps" [get_property $pin arrival_max_rise] $mean]
+  if {$moved == 0} {
+    break
+  }
+}
+foreach {inst buffer feeds} $macro_buffers {
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/clk]
+  puts [format "cts: %s clock at %.1f ps on global routes, fed %d levels above %s, registers' mean %.1f ps" \
+    [$inst getName] [get_property $pin arrival_max_rise] $position($inst) [[[[lindex $feeds 0] getFirstOutput] getInst] getName] $mean]
 }
 
 # Port budgets count from the registers' mean clock arrival once the tree

@@ -76,9 +76,13 @@ set place_density 0.60
 # Clock wires are estimated on M5, where the tree's upper levels run, since
 # the platform's default resistance is about two and a half times M5's.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The larger buffers span the slice in fewer stages, about 30 ps each at SS.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew 25
+# The builder keeps about 50 ps of its skew limit back for routing. Below
+# that it balances with more stages, and 25 ps cost about 50 ps of latency.
+# A port register stays within 5% of the period of the mean at 40 ps.
+set clock_max_skew 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_late 20
 

@@ -54,6 +54,7 @@ proc centre {inst} {
 # Each SRAM gets a leaf buffer of its own, a sibling of the nearest flop's
 # leaf buffer, because its clock pin lies tens of um from the flops and
 # would slow the edges of their leaf.
+set sram_buffers {}
 foreach {inst flops} $srams {
   set pin [$inst findITerm $sram_clock_pin]
   set box [$pin getBBox]
@@ -78,7 +79,77 @@ foreach {inst flops} $srams {
   set name [$inst getName]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
     -buffer_name clkbuf_sram -net_name clknet_sram
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  set feeds [list $parent]
+  set driver [$parent getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend feeds [[[$driver getInst] findITerm A] getNet]
+    set driver [[lindex $feeds end] getFirstOutput]
+  }
+  lappend sram_buffers $inst $buffer $feeds
   puts [format "cts: %s clocked from %s, beside %s %.1f um away" $name [$parent getName] [$nearest getName] [expr {$best / 1000.0}]]
+}
+
+# The registers' mean arrival, taken late like the SRAMs' own
+proc register_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+# An SRAM's own buffer and its wire into the macro's clock pin left the SRAMs
+# up to 45 ps after the registers' mean at SS. Each buffer moves up or down
+# its chain of feeds until the SRAM's clock arrives within a few ps of the
+# mean, on global routes.
+set sram_clock_late 15
+array set position {}
+array set tried {}
+foreach {inst buffer feeds} $sram_buffers {
+  set position($inst) 0
+}
+for {set round 0} {$round <= 4} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set mean [register_mean_arrival]
+  if {$round == 4} {
+    break
+  }
+  set moved 0
+  foreach {inst buffer feeds} $sram_buffers {
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/$sram_clock_pin]
+    set gap [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set tried($inst,$position($inst)) $gap
+    set step [expr {$gap > $sram_clock_late ? 1 : $gap < -$sram_clock_late ? -1 : 0}]
+    set next [expr {$position($inst) + $step}]
+    if {$step == 0 || $next < 0 || $next >= [llength $feeds]} {
+      continue
+    }
+    # Between two feeds that both miss, the nearer one stays.
+    if {[info exists tried($inst,$next)] && abs($tried($inst,$next)) >= abs($gap)} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $feeds $next]
+    set position($inst) $next
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+foreach {inst buffer feeds} $sram_buffers {
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/$sram_clock_pin]
+  puts [format "cts: %s clock at %.1f ps on global routes, fed %d levels above its flops' leaf, registers' mean %.1f ps" \
+    [$inst getName] [get_property $pin arrival_max_rise] $position($inst) $mean]
 }
 
 # A clock of a few flops can be left without a tree, and a clock port

@@ -61,7 +61,6 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 
@@ -80,6 +79,19 @@ check_antennas -report_file $build/reports/5_1_groute.antenna.rpt
 
 detailed_route -output_drc $build/reports/5_route.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/5_route.antenna.rpt
+
+# Hold is repaired on extracted wires only. On global routes the spine's
+# clock trunk read about 30 ps later than extracted, which put hold buffers
+# on paths that met by 20 ps or more, most of them from the south slices'
+# drain outputs.
+if {[info procs routed_repair] ne ""} {
+  routed_repair $route_hold_margin
+  detailed_route -check_only -output_drc $build/reports/5_route.repaired.drc.rpt
+  set channel [open $build/reports/5_route.repaired.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "5_route: $violations violations after the repair on extracted wires"
+}
 
 if {[flow_check_stage 5_route] > 0} {
   error "route: stage checks failed"

@@ -94,20 +94,22 @@ set place_density 0.55
 # Clock wires are estimated at M5's resistance, not the platform's 51 ohm/um,
 # which would size the tree for twice the wire it gets on M4 to M7.
 set clock_wire_layer M5
-set clock_max_skew 30
+# As at the slice, a limit below the builder's reserve for routing costs
+# latency: 30 ps gave 499 ps and 40 ps gave 460 ps on the same views.
+set clock_max_skew 40
 set clock_max_slew 55
 set sram_clock_pin clk
-# The slices' own trees take about 400 ps at SS, so the top's registers wait
+# The slices' own trees take about 250 ps at SS, so the top's registers wait
 # for them. Strong buffers keep the way to the slices' clock pins short, and
 # with it the latency that the top's registers must match.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 10
-# Sign-off read the hold of an input port path at FF 12 ps worse than the
-# router's estimate on global routes, so that repair keeps 15 ps in hand.
-set route_hold_margin 15
+# Hold is repaired on extracted wires after detailed routing.
+set route_hold_margin 10
+set extraction_rules $platform/rcx_patterns.rules
 # Hold takes more buffers than the repair's default cap of a fifth of the
 # cells, most of them in front of scan inputs, and stopped at that cap once.
 set hold_buffer_percent 100
