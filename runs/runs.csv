@@ -53,3 +53,8 @@ slice_signoff_final,2026-12-22,20e863a,rbe_slice,sign-off,261.7,0.0,10.0,0,0,320
 top_trial_bumps,2026-12-22,6f4ce40-dirty,rbe_top,sign-off partial,-1.4,,3.6,0,,168396,"bump feeds, chains by clock arrival, request registers ungated: port skew 61.4 ps (846 of 2011 over), drop 2.31% VDD and 2.54% VSS, 15,888 hold buffers, rows 37.65%"
 top_trial_skid_ungated,2026-12-22,58a3e92-dirty,rbe_top,sign-off partial,-6.7,,9.6,0,,168396,"skid registers without inferred gates, M6 pair at the slices' middle: port skew 50.9 ps (455 over), VSS drop 1.89%, VDD passes"
 top_trial_skid_free_clock,2026-12-22,7ab4f58,rbe_top,sign-off partial,38.3,0.0,5.6,0,,168396,"skid buffers on the free clock, M6 pairs at middles and channel edges: port skew 12.6 ps, drop 0.97% VDD and 1.43% VSS, 8,963 hold buffers, rows 34.58%"
+slice_place_32_old_banks,2026-12-23,dbd0581-trial,rbe_slice,placement,,,,0,,32072,"3:2 with P banks north and Q banks south: 1,614 nets across the band's middle, 1,121 M4 routes on 1,066 tracks, wire 544,549 um; not routed"
+slice_route_32_p_west,2026-12-23,dbd0581,rbe_slice,routing,192.7,0.0,10.1,0,0,32072,"3:2 with P banks west and Q banks east: 756 nets across the band's middle, 661 M4 routes; 3,736 hold buffers"
+slice_signoff_32_rooms,2026-12-23,dbd0581,rbe_slice,sign-off,198.9,0.0,9.7,0,0,32072,"whole run: lvs failed on 10 n-wells between two arbiters' rooms with no tap, record moved; all else passes"
+slice_route_32_rooms_joined,2026-12-23,1cc1f04,rbe_slice,routing,247.2,0.0,10.8,0,0,32072,"rooms joined: lvs passes (run of lvs alone)"
+top_route_32,2026-12-23,1cc1f04,rbe_top,sign-off partial,42.1,0.0,4.4,0,0,167082,"top on the 3:2 slices, die 364.01 x 459.00 um: slack, electrical and clocks pass, port skew 10.9 ps"

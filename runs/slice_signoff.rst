@@ -82,3 +82,56 @@ SIGNOFF PASS again in 25 minutes, with every figure of runs/signoff.csv
 unchanged: setup +261.7 ps, hold +10.0 ps, drop 0.40%, port skew 16.1 ps,
 clock skew 40.2 ps. The clone has no locked limits beside it, so its lock
 check had nothing to compare (26 checks passed, lock not applicable).
+
+The 3:2 slice from a clean checkout
+-----------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` then ran on a fresh clone of commit
+8a9d34b: the slice at 3:2 with the P banks west and the Q banks east, and the
+shorter clock tree (runs records "Clock tree and routing of the slice" and
+"Clock across the levels"). Its whole run gave SIGNOFF PASS, 27 checks, in 31
+minutes. The DRC deck ran on 66 of the die's 330 windows. The clone has no
+locked limits beside it, so its lock check had nothing to compare::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        1 of 1 items passed
+  SIGNOFF PASS rbe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Main figures, 5:3 (a6c8c1b) and 3:2 (8a9d34b)
+   :header-rows: 1
+
+   * - figure
+     - 5:3
+     - 3:2
+   * - outline
+     - 137.43 x 233.55 um, 32,097 um2
+     - 146.286 x 219.240 um, 32,072 um2
+   * - setup slack at SS, worst over both modes
+     - +261.7 ps
+     - +237.4 ps
+   * - hold slack at FF
+     - +10.0 ps
+     - +9.4 ps
+   * - clock skew, port skew
+     - 40.2 ps, 16.1 ps
+     - 32.1 ps, 16.0 ps
+   * - clock slew at TT
+     - 32.1 ps
+     - 46.2 ps
+   * - static drop at TT
+     - 0.40%
+     - 0.69% (4.8 mV)
+   * - power on the workload run
+     - 41.2 mW
+     - 40.8 mW
+   * - wire length
+     - 447,760 um
+     - 379,478 um
+
+The drop rose from 0.40% to 0.69%, still under the slice's share of 1.0%.
+Its cause was not traced in this run.

@@ -450,3 +450,23 @@ What is left of the skew lies between a slice's own SRAMs and its flops, so
 the next step is in the slice's tree, and the trial was not kept. The
 insertion bound cannot be met with the slices' own trees of 300 to 420 ps.
 Both misses stand in signoff/pending.
+
+The top on the 3:2 slices
+-------------------------
+
+With the slice rearranged at 3:2 (146.286 x 219.240 um, runs record "Clock
+tree and routing of the slice"), the floorplan set the spine at 61.51 um, the
+channel at 11.88 um and the die at 364.01 x 459.00 um, 167,082 um2 against the
+168,400 um2 kept from the RTL freeze. The power grid stopped at once::
+
+  [ERROR PDN-0185] Insufficient width (450.36 um) to add straps on layer M6 in grid "core" with total strap width 1.2 um and offset 449.4 um.
+
+The north slices' top edge now lies on the core's edge, so the M6 pair just
+inside it reached past the core. Once that pair moved inwards, the pair across
+the middle of the south slices (at 113.94 um) fell on a group of the core
+grid's M6 straps, and pdngen dropped its VDD strap, which the floorplan's own
+check caught. Each pair now moves inwards to fit the core and just past any
+core group that it would meet, and the check asks for both rails on M6 within
+2 um of each slice's middle. On the slices of commit 1cc1f04 the top routed
+with no violation, and sign-off's slack, electrical and clocks checks passed
+with setup +42.1 ps, hold +4.4 ps and port skew 10.9 ps.

@@ -36,8 +36,10 @@ set half [expr {$bump_pitch / 2}]
 set columns [expr {int(floor(($die_x / 2 - $bump_pad / 2) / $half))}]
 set rows [expr {int(floor(($die_y / 2 - $bump_pad / 2) / $half))}]
 
-# column and row -columns and -rows are the die's first; VDD takes the even
-# ones of both, VSS the odd ones
+# Column and row -columns and -rows are the die's first. VDD takes the even
+# columns and VSS the odd ones. VSS takes the die's bottom row and every
+# second row above it. With VDD there, VSS dropped most at the spine's south
+# end, among the spare path's port buffers.
 proc bump_x {column} {
   expr {$::die_x / 2 + $::half * $column}
 }
@@ -46,6 +48,9 @@ proc bump_y {row} {
 }
 proc bump_net {index} {
   expr {$index % 2 == 0 ? "VDD" : "VSS"}
+}
+proc bump_row_net {row} {
+  expr {($row + $::rows) % 2 == 0 ? "VSS" : "VDD"}
 }
 
 foreach net {VDD VSS} {
@@ -181,7 +186,7 @@ set pads {VDD 0 VSS 0}
 for {set column [expr {-$columns}]} {$column <= $columns} {incr column} {
   set net [bump_net $column]
   for {set row [expr {-$rows}]} {$row <= $rows} {incr row} {
-    if {[bump_net $row] ne $net} {
+    if {[bump_row_net $row] ne $net} {
       continue
     }
     dict incr pads $net
