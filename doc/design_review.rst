@@ -318,77 +318,117 @@ Later reading
 Mutants that the bench cannot see
 ---------------------------------
 
-Sign-off's mutant check draws one-bit faults in the RTL. The faults below
-survived the bench. For each, the reason given is an argument from the RTL
-that no legal stimulus at the ports of ``rbe_top`` shows it; none of them is
-proved. The first column gives the place as the check
-reports it, and "top" or "slice" the level whose draw found it.
+Sign-off's mutant check draws one-bit faults in the RTL. The table lists every
+fault of the latest draw of both levels that survived the bench, as the check
+reports it, with "top" or "slice" for the level whose draw found it and the
+check's number in that draw. By the reasons given, none of them changes what
+is seen at the ports of ``rbe_top``, or it changes only the timing of a
+transfer that the interface leaves free, so no test at those ports can catch
+it. Where the equivalence check shows this, the row names the proof.
+
+Each proof synthesizes the mutated RTL as the flow does and compares it with the
+unmutated RTL after a reset of four cycles, with ``scan_en`` and ``test_mode``
+at 0. A slice case places the slice in a small environment that keeps the
+rules of the beat channel (a beat only against a credit, and only after
+``wake`` was high in the cycle before) and leaves every other input free. The
+environment may spend a credit in the cycle in which it returns, which is
+sooner than the top does, so a proof there holds in the top as well. A top case
+compares the whole top with its four slices. Mutants of the slice's clock gate
+enable reach the macros' clock pins, so those cases compare each macro through
+a view that counts an edge only while ``ce_in`` is high, which is how the
+macro's model behaves.
+``make -f tools/mutant_proof.mk mutant-proof-CASE`` runs one case, and
+``mutant-proofs`` runs the proved cases and the two control cases, whose slice
+has to differ from the RTL at a port. "Undecided" means that the check found
+no difference in any run it tried but also no proof within its budget of 1,800
+s, which it reports as no answer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 58
+   :widths: 30 8 44 18
 
    * - mutant
      - level
-     - reason
+     - why the bench cannot see it
+     - proof or run
+   * - ``rbe_drain.sv``, bit 0 of the reset value of ``spacing``
+     - slice 95
+     - A command always loads ``spacing`` before the drain can read, and no
+       read is requested while no slot is being drained.
+     - proved, ``mutant-proof-rbe_drain.spacing_reset``
    * - ``rbe_slice.sv``, ``stage2_valid`` inverted in the fold term of the
        slice's gate enable
-     - top
+     - top 9
      - A fold in F2 left the input FIFO with a pop in the cycle before, so the
        credit register holds the gate open in every cycle in which
        ``stage2_valid`` is set. The inverted term only opens the gate more.
-   * - ``rbe_reset_sync.sv``, ``port_stage`` stuck at 1 in a slice
-     - top
+     - undecided, ``mutant-proof-rbe_slice.fold_busy``
+   * - ``rbe_slice_ctrl.sv``, bit 9 of ``slot_busy`` stuck at 1 when a fold
+       sets it
+     - slice 31
+     - ``slot_busy`` feeds only the gate enable, and a bit held at 1 only keeps
+       the gate open.
+     - undecided, ``mutant-proof-rbe_slice_ctrl.slot_busy_bit9``
+   * - ``rbe_slice_ctrl.sv``, ``done_taken`` stuck at 1 in the update of
+       ``slot_busy``
+     - slice 100
+     - ``slot_busy`` feeds only the gate enable. A slot waiting for beats has
+       nothing to clock, and each beat opens the gate through ``wake``.
+     - undecided, ``mutant-proof-rbe_slice_ctrl.done_taken``
+   * - ``rbe_slice_input.sv``, ``head_pop`` stuck at 0 in the shift of
+       entry 6 of ``order_slot`` (top) and of ``order_fold_q`` (slice)
+     - top 102, slice 96
+     - Entry 6 takes entry 7 only when the FIFO holds eight entries. A beat at
+       the head is refused only while its banks write back, which is never
+       three cycles running, and a credit takes at least four cycles from a
+       pop to the next beat in the FIFO, so at least one credit is always on
+       its way and the FIFO holds at most seven. Over all runs a south slice's
+       FIFO held at most six entries and a north slice's five.
+     - undecided, ``mutant-proof-rbe_slice_input.slot_entry6`` and
+       ``mutant-proof-rbe_slice_input.fold_q_entry6``
+   * - ``rbe_reset_sync.sv``, ``port_stage`` stuck at 1 in slice 2
+     - top 23
      - The top masks its own end of every slice channel with its port stage,
        which falls with the same ``core_rst_n``. What crosses a slice channel
        in the one cycle before the synchronous reset acts is cleared by it.
+     - undecided, ``mutant-proof-top-u_slice2.rbe_reset_sync.port_stage``
    * - ``rbe_tracker.sv``, the slot compare of ``write_done`` stuck at 1
-     - top
-     - A done report then also marks the other slots of its slice. Slots of
-       one slice drain one after another, and each reports a few cycles after
-       its last drain beat leaves the slice, so a stripe can at most complete
-       those cycles early. A new stripe in the freed slot reaches the slice
-       long after the slot's own report.
-   * - ``rbe_slice_input.sv``, ``head_pop`` stuck at 0 in the shift of
-       entry 6 of ``order_slot`` (top) and of ``order_fold_q`` (slice)
-     - top, slice
-     - Entry 6 shifts only when the FIFO holds eight entries. The credit loop
-       keeps beats and credits on their way, and over all runs a south slice's
-       FIFO held at most six entries and a north slice's five.
+     - top 32
+     - A done report then also marks the other slots of its slice, so a
+       stripe could complete as soon as the spare path reports its last spare
+       write. The slice reports a slot a few cycles after its last drain beat
+       leaves, ahead of the spare path's report of the same beat, so the
+       completion leaves in the same cycle as without the fault. In all
+       eleven bench runs (707 spare path reports) the slice's report had
+       always arrived first.
+     - undecided, ``mutant-proof-top-rbe_tracker.done_any_slot``
    * - ``rbe_drain.sv``, ``valid_stage4`` stuck at 1
-     - slice
+     - slice 5
      - Every beat position of a slot is folded by each of its two or more
-       surviving strips before the solve command, so the row-valid bit that
-       the drain reads is always set.
+       surviving strips before the top sends the solve command, so the
+       row-valid bit that the drain reads is always set. The slice alone
+       differs at ``drain_data`` for a command whose rows were never folded,
+       which only the top's order rules out.
+     - control case ``mutant-proof-rbe_drain.valid_stage4`` (differs)
    * - ``rbe_slice_input.sv``, ``pin_valid | head_valid`` stuck at 0 in
        ``busy``
-     - slice
+     - slice 17
      - The gate may then close on the first beat of a slot in an idle slice,
-       and the beat waits for the next wake. Every slot receives at least 64
-       beats and a command after its first beat, so only the latency changes,
-       which the interface does not fix.
-   * - ``rbe_drain.sv``, bit 0 of the reset value of ``spacing``
-     - slice
-     - A command always loads ``spacing`` before the drain can read, and no
-       read is requested while no slot is being drained.
-   * - ``rbe_slice_ctrl.sv``, ``done_taken`` stuck at 1 in the update of
-       ``slot_busy``
-     - slice
-     - ``slot_busy`` feeds only the gate enable. A slot waiting for beats has
-       nothing to clock, and each beat opens the gate through ``wake``.
-   * - ``rbe_slice_ctrl.sv``, bit 9 of ``slot_busy`` stuck at 1 when a fold
-       sets it
-     - slice
-     - As above, ``slot_busy`` feeds only the gate enable, and a bit held
-       at 1 only keeps the gate open.
+       and the beat and its credit wait for the next wake. Every slot
+       receives at least 64 beats and a command after its first beat, so
+       only the latency changes, which the interface does not fix. The slice
+       alone differs at ``beat_credit`` once no further beat comes.
+     - control case ``mutant-proof-rbe_slice_input.busy`` (differs)
    * - ``rbe_bank.sv``, ``read_enable`` stuck at 1 in the macro enable of
        bank 0
-     - slice
+     - slice 97
      - The macro then reads in every cycle without a write. The read-data
-       register is used only in the cycles after a granted fold or drain read,
-       so the extra reads reach no output.
+       register is used only in the cycle after a granted fold or drain read,
+       and then holds that read in both designs, so the extra reads reach no
+       output. The check compares the macros at their pins, where the extra
+       reads are a difference by construction, so no case is run.
+     - none
 
-With the bench as it now stands, the top's mutant check caught 27 of 30
-mutants over all modules and 19 of 20 in control logic, and the slice's caught
-27 of 30 and 16 of 20. The survivors left are those in the table. The slice's
-draw changed with the bench, which is why two of its survivors are new.
+Sign-off's latest draw, on the bench as it now stands, caught 27 of 30 mutants
+over all modules and 19 of 20 in control logic at the top, and 27 of 30 and 16
+of 20 at the slice. The survivors are those in the table.
