@@ -470,3 +470,51 @@ core group that it would meet, and the check asks for both rails on M6 within
 2 um of each slice's middle. On the slices of commit 1cc1f04 the top routed
 with no violation, and sign-off's slack, electrical and clocks checks passed
 with setup +42.1 ps, hold +4.4 ps and port skew 10.9 ps.
+
+Clean run at 3:2, and the VSS bumps
+-----------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit 8a9d34b
+(the 3:2 slice and the shorter clock trees) gave SIGNOFF PASS for the slice
+and, for the top, 28 passing checks and one failure::
+
+  FAIL  ir           1 of 2 items passed
+          fail drop/VSS: 1.6007 % (at most 1.5), 11.2 mV at port_buffer9072 (194.643, 5.94)
+  PASS  drc          3 of 3 items passed
+  SIGNOFF FAIL rbe_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, faults, record
+
+The bump rows are centred on the die and alternate between the rails. On the
+486 um die of the 5:3 slices the bottom row was VSS's, 18 um above the edge.
+On the 459 um die it falls to VDD, at 29.5 um, and the nearest VSS row stands
+at 54.5 um, 48 um from the port buffers of the spare path at the spine's south
+end. The floorplan now gives VSS the die's bottom row and every second row
+above it. A run of the drop check alone on the rebuilt top (commit cf22bbb)::
+
+  PASS  ir           2 of 2 items passed
+  drop/VDD  0.84014 % (at most 1.5), 5.88 mV at u_spare_path.g_map[1].u_map.u_macro (188.212, 25.488)
+  drop/VSS  1.0044 % (at most 1.5), 7.03 mV at u_spare_path.g_map[1].u_map.u_macro (188.212, 25.104)
+
+Both rails now keep about half a point of margin, and the hot spot of both is
+the spare map beside the south pins.
+
+.. list-table:: Main figures of the top, run of 8a9d34b
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup and hold slack, worst over both modes
+     - +60.9 ps at SS, +12.9 ps at FF
+   * - port skew, clock skew, clock slew at TT
+     - 24.2 ps (against 44.5 ps), 51.7 ps, 40.9 ps
+   * - power on the workload
+     - 191.3 mW, 178.6 mW of it in the macros and the slices
+   * - die, wire
+     - 364.01 x 459.00 um (167,082 um2), 821 mm, no router violation
+   * - hold buffers
+     - 3,662: 1,345 on read-data ports into the crossbar, 1,288 on other
+       register paths, 384 on other input ports, 334 on the slices' drain
+       outputs into the spare path, 234 on scan links, 77 into SRAM pins
+
+The project's flat check on the same two runs passed every bound: clock skew
+49.9 ps at SS and 43.5 ps at FF, insertion 428.8 ps, flat setup +57.9 ps and
+hold +9.4 ps in both modes.
