@@ -58,3 +58,5 @@ slice_route_32_p_west,2026-12-23,dbd0581,rbe_slice,routing,192.7,0.0,10.1,0,0,32
 slice_signoff_32_rooms,2026-12-23,dbd0581,rbe_slice,sign-off,198.9,0.0,9.7,0,0,32072,"whole run: lvs failed on 10 n-wells between two arbiters' rooms with no tap, record moved; all else passes"
 slice_route_32_rooms_joined,2026-12-23,1cc1f04,rbe_slice,routing,247.2,0.0,10.8,0,0,32072,"rooms joined: lvs passes (run of lvs alone)"
 top_route_32,2026-12-23,1cc1f04,rbe_top,sign-off partial,42.1,0.0,4.4,0,0,167082,"top on the 3:2 slices, die 364.01 x 459.00 um: slack, electrical and clocks pass, port skew 10.9 ps"
+slice_signoff_clean_fbb4eb4,2026-12-23,fbb4eb4,rbe_slice,sign-off,237.4,0.0,9.4,0,0,32072,"make signoff from a clean clone: SIGNOFF PASS, 27 checks; drop 0.69%, port skew 16.0 ps, clock skew 32.1 ps, wire 379,478 um"
+top_signoff_clean_fbb4eb4,2026-12-23,fbb4eb4,rbe_top,sign-off,60.9,0.0,12.9,0,0,167082,"make signoff from a clean clone: SIGNOFF PASS, 29 checks; drop VDD 1.11% and VSS 1.40% at the south port buffers, port skew 24.2 ps, 191.3 mW, wire 821,208 um; own checks all pass"

@@ -518,3 +518,53 @@ the spare map beside the south pins.
 The project's flat check on the same two runs passed every bound: clock skew
 49.9 ps at SS and 43.5 ps at FF, insertion 428.8 ps, flat setup +57.9 ps and
 hold +9.4 ps in both modes.
+
+Closure run from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit fbb4eb4,
+with an empty build folder, rebuilt both levels from the RTL to GDS and gave
+SIGNOFF PASS at both. The slice's run took 26 minutes, the top's 61, the drc
+check being its last. Excerpt of the two verdicts and of the top's report::
+
+  SIGNOFF PASS rbe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  PASS  ir           2 of 2 items passed, 1098 s
+    drop/VDD  1.1084 % (at most 1.5), 7.76 mV at port_buffer9086 (194.643, 5.13)
+    drop/VSS  1.4027 % (at most 1.5), 9.82 mV at port_buffer9072 (194.643, 5.94)
+  PASS  drc          3 of 3 items passed, 3659 s
+  SIGNOFF PASS rbe_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+The netlist simulations and the project's own checks then passed, each after
+being seen to fail on its bad input: scan shift through every chain at both
+levels, the four-state run of the top, and::
+
+  CHECK utilization_slice PASS 54.17% 49%..58%
+  CHECK utilization_top PASS 34.79% 40%
+  CHECK vt_share_slice PASS 0.00% 35%
+  CHECK vt_share_top PASS 0.00% 35%
+  CHECK idle_power PASS 11.55% 15%
+  CHECK ir_total PASS 2.090% 2.5%
+  CHECK flat_setup_func PASS 57.9ps 0ps
+  CHECK clock_skew_SS PASS 49.9ps 100ps
+  CHECK clock_insertion_SS PASS 428.8ps 450ps
+  CHECK flat_hold_func PASS 9.4ps 0ps
+  CHECK clock_skew_FF PASS 43.5ps 100ps
+  CHECK flat_setup_shift PASS 5424.2ps 0ps
+  CHECK flat_hold_shift PASS 9.4ps 0ps
+
+The layouts are those of commit cf22bbb: the top has the same 3,662 hold
+buffers, and its timing, power and wire figures equal those of the run of
+8a9d34b in the table above, with runs/signoff.csv renewed from this run.
+
+The VSS drop keeps 0.097 points of margin, less than the 0.1 point that the
+margins call for. The drop check alone on cf22bbb had read 0.84% on VDD and
+1.00% on VSS, both at the spare map ``u_spare_path.g_map[1]``. The whole run,
+on the same layout, reads 1.11% and 1.40% at the port buffers of the spare
+outputs, 5 to 6 um above the die's south edge. The difference between the two
+runs was not traced. The hot spot lies 24 um below the bottom bump row
+(29.5 um), among the buffers of the 1,100 south ports at the spine's south
+end, so the current of those buffers and of the spare path beside them
+reaches a bump only through the straps below the row. What would widen the
+margin, untried: straps of both rails closer to the south edge, the south
+port buffers spread along the edge instead of gathered at the spine, or a
+bump row nearer the edge.
