@@ -234,6 +234,8 @@ include flow/rbe_top/top.mk
 
 # the late change (ECO revision)
 include eco/eco.mk
+include flow/rbe_slice/eco.mk
+include flow/handoff.mk
 
 # netlist simulations
 include tb/gate/gate.mk
@@ -241,19 +243,47 @@ include tb/gate/gate.mk
 # the project's own sign-off scripts
 include checks/checks.mk
 
-# Every level from the checkout to GDS, the whole sign-off of the slice and
-# then of the top, which reads the slice's run, and the project's own checks.
-# Outside CI. All steps run, and the target fails if any of them failed.
-# SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv,
-# after a change that moves them.
+# Both revisions at both levels from the checkout to GDS: the frozen design,
+# and the ECO revision, the drain age rule brought into the routed slice by
+# its ECO stage. Then the whole sign-off of each revision, the slice before
+# the top, which reads the slice's run, the two revisions side by side, and
+# the project's own checks of each. Outside CI. All steps run, and the target
+# fails if any of them failed. SIGNOFF_RECORD=--record writes the runs' main
+# figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_THREADS = 4
 
-.PHONY: signoff
+.PHONY: signoff signoff-frozen signoff-eco checks-frozen checks-eco
 signoff:
 	$(MAKE) gds views top-gds
+	status=0; revisions="frozen eco"; \
+	$(MAKE) eco-layout || { status=1; revisions=frozen; echo "signoff: the ECO revision's layout failed"; }; \
+	$(MAKE) -j 2 $$(printf 'signoff-%s ' $$revisions) || status=1; \
+	$(MAKE) -j 2 $$(printf 'checks-%s ' $$revisions) || status=1; \
+	$(MAKE) $$(printf 'handoff-%s ' $$revisions) || status=1; \
+	exit $$status
+
+signoff-frozen:
 	status=0; \
-	signoff run signoff/rbe_slice.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbe_slice || status=1; \
-	signoff run signoff/rbe_top.toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rbe_top || status=1; \
+	signoff run signoff/rbe_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/rbe_slice || status=1; \
+	signoff run signoff/rbe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/rbe_top || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	signoff run signoff/rbe_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/rbe_slice_eco || status=1; \
+	signoff run signoff/rbe_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/rbe_top_eco || status=1; \
+	exit $$status
+
+checks-frozen:
+	status=0; \
 	$(MAKE) scan-shift four-state || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+checks-eco:
+	status=0; \
+	$(MAKE) eco-scan-shift eco-four-state || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status

@@ -59,6 +59,10 @@ check-vt:
 # own exit status is not used, because the comparison reads each report and
 # fails on any power check that did not pass.
 POWER_RUNS = $(CHECKS)/power
+POWER_SLICE ?= signoff/rbe_slice.toml
+POWER_SLICE_IDLE ?= checks/rbe_slice_idle.toml
+POWER_TOP ?= signoff/rbe_top.toml
+POWER_TOP_IDLE ?= checks/rbe_top_idle.toml
 
 check-power:
 	mkdir -p $(POWER_RUNS)
@@ -70,10 +74,10 @@ check-power:
 	  $(CHECK_CASES)/power_full.json $(CHECK_CASES)/power_idle_high.json $(POWER_RUNS)/unannotated.rpt > $(POWER_RUNS)/unannotated.log; then \
 	  echo "check-power read a power check that failed"; exit 1; fi
 	grep -E '^CHECK \S+ FAIL .*did not pass' $(POWER_RUNS)/unannotated.log
-	signoff run signoff/rbe_slice.toml -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/slice_full > $(POWER_RUNS)/slice_full.log 2>&1 || true
-	signoff run checks/rbe_slice_idle.toml -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/slice_idle > $(POWER_RUNS)/slice_idle.log 2>&1 || true
-	signoff run signoff/rbe_top.toml -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/top_full > $(POWER_RUNS)/top_full.log 2>&1 || true
-	signoff run checks/rbe_top_idle.toml -D power_run=test=idle -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/top_idle > $(POWER_RUNS)/top_idle.log 2>&1 || true
+	signoff run $(POWER_SLICE) -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/slice_full > $(POWER_RUNS)/slice_full.log 2>&1 || true
+	signoff run $(POWER_SLICE_IDLE) -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/slice_idle > $(POWER_RUNS)/slice_idle.log 2>&1 || true
+	signoff run $(POWER_TOP) -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/top_full > $(POWER_RUNS)/top_full.log 2>&1 || true
+	signoff run $(POWER_TOP_IDLE) -D power_run=test=idle -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/top_idle > $(POWER_RUNS)/top_idle.log 2>&1 || true
 	tclsh checks/idle_power.tcl idle_power $(foreach run,slice_full slice_idle top_full top_idle,$(POWER_RUNS)/$(run)/report.json) \
 	  $(CHECKS)/idle_power.rpt | tee $(CHECKS)/power.verdict; exit $${PIPESTATUS[0]}
 

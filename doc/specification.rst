@@ -1119,6 +1119,22 @@ new flip-flops join the nearest existing clock leaf and scan chain. The
 changed slice must prove equivalent to the changed RTL and meet the same
 targets, throughput included.
 
+The ECO stage (``flow/rbe_slice/eco.tcl``, ``make eco``) finds the patch
+itself, since no tool computes one. It synthesizes the patched RTL with the
+frozen slice's script and simulates that netlist and the routed slice's own
+on the same random values of their registers, ports and macro outputs, which
+keep their names in both. An endpoint whose input computes something new is
+mended by moving the loads of an old net onto a copy of the new logic that
+makes it right, where one move mends endpoints and spoils none, and
+otherwise by a copy of its whole cone. The new registers lean to 1 in most
+patterns, so that states that need several of them at once, such as a drain
+aged on both banks of a pair, come often. A move can fit the patterns and
+still be wrong in a rare case, so the edited slice is simulated again on
+other patterns, and where an endpoint differs the search runs again on the
+edited slice, until three pattern sets in a row show no difference. The
+result is then proved equal to the patched RTL by the equivalence check and
+by sign-off, which is what decides it.
+
 Verification
 ------------
 

@@ -3,6 +3,29 @@
 include = "signoff/rbe_slice.limits.toml"
 design = "build/eco/src/designs/rbe_slice_eco.json"
 
+# The layout part: the ECO on the routed frozen slice, which the start folder
+# names (make's ECO_START, build/rbe_slice by default)
+[vars]
+eco_start = "build/rbe_slice"
+
+[files]
+synth = "build/rbe_slice_eco/1_synth.v"
+def = "build/rbe_slice_eco/6_eco.def"
+gds = "build/rbe_slice_eco/6_final.gds"
+
+# The macros and the power grid are held to the start by checks/frozen_layout.tcl,
+# which [frozen] has no item for.
+[frozen]
+start = "$eco_start/5_route.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+except = []
+reason = "the new flops of the age rule join existing leaves of the clock tree"
+
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/eco/src/tb/models/fakeram_256x128.sv"]

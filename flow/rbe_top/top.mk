@@ -161,25 +161,5 @@ $(TOP)/views/rbe_top_%.lib: $(TOP)/views.stamp
 $(TOP)/views/rbe_top.lef: $(TOP)/views/rbe_top_SS.lib
 	test -s $@
 
-.PHONY: top-views handoff
+.PHONY: top-views
 top-views: $(TOP_OWN_LIBS) $(TOP)/views/rbe_top.lef
-
-# Hand-off views of both levels: GDS, LEF, Liberty for each corner, the
-# routed netlist, its parasitics (the kit has one set of extraction rules,
-# so one SPEF serves every corner), the constraints of both modes and the
-# top's bump plan
-HANDOFF = $(BUILD)/handoff
-
-handoff: gds views top-gds top-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rbe_slice $(HANDOFF)/rbe_top
-	cp $(SLICE)/6_final.gds $(SLICE_VIEWS)/rbe_slice.lef $(VIEW_LIBS) $(HANDOFF)/rbe_slice/
-	cp $(SLICE)/5_route.v $(HANDOFF)/rbe_slice/rbe_slice.v
-	cp $(SLICE)/5_route.spef $(HANDOFF)/rbe_slice/rbe_slice.spef
-	cp constraints/rbe_slice_func.sdc constraints/rbe_slice_shift.sdc $(COMMON_SDC) $(HANDOFF)/rbe_slice/
-	cp $(TOP)/6_final.gds $(TOP)/views/rbe_top.lef $(TOP_OWN_LIBS) $(HANDOFF)/rbe_top/
-	cp $(TOP)/5_route.v $(HANDOFF)/rbe_top/rbe_top.v
-	cp $(TOP)/5_route.spef $(HANDOFF)/rbe_top/rbe_top.spef
-	cp constraints/rbe_top_func.sdc constraints/rbe_top_shift.sdc $(COMMON_SDC) signoff/rbe_top.bumps.toml $(HANDOFF)/rbe_top/
-	mv $(HANDOFF)/rbe_slice/6_final.gds $(HANDOFF)/rbe_slice/rbe_slice.gds
-	mv $(HANDOFF)/rbe_top/6_final.gds $(HANDOFF)/rbe_top/rbe_top.gds
-	ls -l $(HANDOFF)/rbe_slice $(HANDOFF)/rbe_top
