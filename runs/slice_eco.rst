@@ -1,0 +1,46 @@
+ECO of the drain age rule on the routed slice
+=============================================
+
+These runs bring the age rule (specification, Drain age rule (late change))
+into the routed slice of the clean run of commit fbb4eb4 with the ECO stage
+(``make eco``, ``flow/rbe_slice/eco.tcl`` and ``flow/lib/eco.tcl``). Each
+starts from the same routed database and the same patched synthesis (26,958
+cells, 8,888 flip-flops, 16 of them new: ``loss_flag`` and ``loss_count`` of
+each bank's arbiter). The stage compares the two netlists on random values of
+their registers, ports and macro outputs. With the rule, 710 of the 10,802
+endpoints compute something new, because the grants feed the fold and drain
+pipelines, the row-valid bits and the input FIFO's pop.
+
+No run so far has reached an edited slice that equals the patched netlist on
+three pattern sets in a row, so no ECO database, sign-off or hand-off of the
+ECO revision exists yet. All runs stopped inside the stage, before placement
+and routing of the new cells.
+
+.. list-table:: Trials of the patch search, slice of fbb4eb4
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - trial
+     - first pass
+     - check on later pattern sets
+   * - 8,192 patterns; endpoints that differ later get their cones copied
+     - 82 moves, 32 cones copied, 16 registers and 217 gates
+     - 21, 5, 21, 7, 4 and 6 endpoints differ on sets 1 to 6; stopped at the
+       limit of six sets
+   * - 32,768 patterns, the same search
+     - stopped after 50 minutes in the move search, unfinished
+     -
+   * - 8,192 patterns; the old nets behind the endpoints that differ are left
+       out of a new attempt
+     - attempt 2: 22 moves, 144 gates
+     - 0, 0, 4, 5 endpoints on sets 1 to 4. Leaving out the nets behind the
+       drain's registers (the drain's go signal) gave 208 to 265 moves and 522
+       to 663 gates, over the 300-cell budget
+   * - 8,192 patterns; where endpoints differ, the search runs again on the
+       edited slice
+     - 82 moves, 217 gates
+     - 21, 3, 7, 2, 9, 0, 3, 9, 6 endpoints on sets 1 to 9, each set mended by
+       2 to 9 more moves; stopped
+   * - as above, with the new registers leaning to 1
+     - 39 moves, 23 cones, 141 gates
+     - 9, 14, 7 endpoints on sets 1 to 3; stopped
