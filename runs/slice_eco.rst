@@ -44,3 +44,22 @@ and routing of the new cells.
    * - as above, with the new registers leaning to 1
      - 39 moves, 23 cones, 141 gates
      - 9, 14, 7 endpoints on sets 1 to 3; stopped
+
+The endpoints that keep differing lie behind the fold's and the drain's go
+signals and the read-row selects: the row-valid bits, the drain's beat and
+spacing registers, the banks' macro rows and the input FIFO's order entries.
+By the RTL, a move there is decided only on the patterns in which both banks
+of a pair are aged, both are free of a write-back, and a fold and a drain
+both ask. Random values of independent registers reach that only a few times
+in 8,192 patterns (an estimate from the RTL, not counted in a run). A move
+that fits those few can still be wrong, and the next pattern set shows it at
+a few other endpoints, so each round mends some and the next finds others.
+
+Not tried yet: in the RTL, the logic below the fold's and the drain's go
+signals and the banks' read-row selects is the same in both revisions, so the
+patch is known at that cut. A synthesis of each revision that keeps the
+borders of ``rbe_slice_fold`` (``fold_go``), ``rbe_drain`` and
+``rbe_row_valid`` (``drain_go``, their ``read_grant`` and ``drain_clear``)
+and ``rbe_bank`` (its ``read_enable`` and ``read_row``) names those signals.
+Their values then find the routed slice's nets that carry the frozen ones,
+whose loads move onto the ECO revision's, with no search.
