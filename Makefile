@@ -245,23 +245,28 @@ include checks/checks.mk
 
 # Both revisions at both levels from the checkout to GDS: the frozen design,
 # and the ECO revision, the drain age rule brought into the routed slice by
-# its ECO stage. Then the whole sign-off of each revision, the slice before
-# the top, which reads the slice's run, the two revisions side by side, and
-# the project's own checks of each. Outside CI. All steps run, and the target
-# fails if any of them failed. SIGNOFF_RECORD=--record writes the runs' main
-# figures to runs/signoff.csv, after a change that moves them.
+# its ECO stage, which runs beside the frozen revision's sign-off. Then the
+# whole sign-off of each revision, the slice before the top, which reads the
+# slice's run, the project's own checks and the hand-off folder of each.
+# Outside CI. All steps run, and the target fails if any of them failed; the
+# ECO revision's checks and folder are left out where its layout failed.
+# SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv,
+# after a change that moves them, and SIGNOFF_RELEASE=--release applies the
+# release bars.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_THREADS = 4
+ECO_LAYOUT_DONE = $(BUILD)/signoff/eco_layout.done
 
 .PHONY: signoff signoff-frozen signoff-eco checks-frozen checks-eco
 signoff:
 	$(MAKE) gds views top-gds
-	status=0; revisions="frozen eco"; \
-	$(MAKE) eco-layout || { status=1; revisions=frozen; echo "signoff: the ECO revision's layout failed"; }; \
-	$(MAKE) -j 2 $$(printf 'signoff-%s ' $$revisions) || status=1; \
-	$(MAKE) -j 2 $$(printf 'checks-%s ' $$revisions) || status=1; \
-	$(MAKE) $$(printf 'handoff-%s ' $$revisions) || status=1; \
+	rm -f $(ECO_LAYOUT_DONE)
+	status=0; \
+	$(MAKE) -j 2 signoff-frozen signoff-eco || status=1; \
+	$(MAKE) checks-frozen handoff-frozen || status=1; \
+	if test -f $(ECO_LAYOUT_DONE); then $(MAKE) checks-eco handoff-eco || status=1; \
+	else echo "signoff: the ECO revision has no layout, so its checks and hand-off folder are left out"; status=1; fi; \
 	exit $$status
 
 signoff-frozen:
@@ -271,6 +276,8 @@ signoff-frozen:
 	exit $$status
 
 signoff-eco:
+	$(MAKE) eco-layout
+	mkdir -p $(dir $(ECO_LAYOUT_DONE)) && touch $(ECO_LAYOUT_DONE)
 	status=0; \
 	signoff run signoff/rbe_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/rbe_slice_eco || status=1; \
 	signoff run signoff/rbe_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/rbe_top_eco || status=1; \

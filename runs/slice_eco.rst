@@ -41,14 +41,14 @@ and routing of the new cells.
      - 82 moves, 217 gates
      - 21, 3, 7, 2, 9, 0, 3, 9, 6 endpoints on sets 1 to 9, each set mended by
        2 to 9 more moves; stopped
-   * - as above, with the new registers leaning to 1
+   * - as above, with the new registers leaning to 1 (the stage as
+       committed, with a move tried first on 2,048 of the patterns)
      - 39 moves, 23 cones, 141 gates
      - 9, 14, 7 endpoints on sets 1 to 3; stopped. The edited slice equals
        the patched netlist on the set that chose the moves (set 0), and each
        endpoint that differs on set 1 does so on 1 or 2 of its 8,192
        patterns
    * - as above with 32,768 patterns, a move tried first on 2,048 of them
-       (the stage as committed)
      - 84 moves, 32 cones, 218 gates; the move search took 53 minutes
      - 21 and 20 endpoints on sets 1 and 2; stopped
    * - 8,192 patterns, the new registers held at 0 in a quarter of them, and

@@ -13,7 +13,7 @@
 
 namespace eval eco {
   variable cells 0
-  variable patterns 32768
+  variable patterns 8192
   variable mask [expr {(1 << $patterns) - 1}]
   variable tries 8
   variable sample_mask [expr {(1 << 512) - 1}]
