@@ -41,8 +41,10 @@ and routing of the new cells.
      - 82 moves, 217 gates
      - 21, 3, 7, 2, 9, 0, 3, 9, 6 endpoints on sets 1 to 9, each set mended by
        2 to 9 more moves; stopped
-   * - as above, with the new registers leaning to 1 (the stage as
-       committed, with a move tried first on 2,048 of the patterns)
+   * - as above, with the new registers leaning to 1. The stage as
+       committed differs only in trying each move first on 2,048 of the
+       patterns, which drops only moves that the full check drops; it was
+       not run itself
      - 39 moves, 23 cones, 141 gates
      - 9, 14, 7 endpoints on sets 1 to 3; stopped. The edited slice equals
        the patched netlist on the set that chose the moves (set 0), and each
@@ -66,11 +68,17 @@ in 8,192 patterns (an estimate from the RTL, not counted in a run). A move
 that fits those few can still be wrong, and the next pattern set shows it at
 a few other endpoints, so each round mends some and the next finds others.
 
-Not tried yet: in the RTL, the logic below the fold's and the drain's go
-signals and the banks' read-row selects is the same in both revisions, so the
-patch is known at that cut. A synthesis of each revision that keeps the
-borders of ``rbe_slice_fold`` (``fold_go``), ``rbe_drain`` and
-``rbe_row_valid`` (``drain_go``, their ``read_grant`` and ``drain_clear``)
-and ``rbe_bank`` (its ``read_enable`` and ``read_row``) names those signals.
-Their values then find the routed slice's nets that carry the frozen ones,
-whose loads move onto the ECO revision's, with no search.
+The cut tried once: in the RTL the grants reach nothing but the fold's and
+the drain's go signals, and the new select nothing but each bank's read row,
+so the logic below ``fold_go`` and ``drain_go`` is the same in both revisions.
+Synthesis keeps nets that a constraint names under their names, so each
+revision was synthesized by hand with those two nets kept, and the routed
+slice's nets that carry the frozen revision's ones were looked up by their
+values (a variant of the stage, not kept). The routed slice has a net equal
+to ``drain_go`` (``_12581_``), but none equal to ``fold_go``: its synthesis
+merged it into the gates that read it, and the nearest net (``_12305_``)
+differs on 165 of 8,192 patterns. With ``drain_go`` alone cut, 133 endpoints
+still differed on the first set and had their cones copied, and 26, 9 and 3
+endpoints differed on the next three sets. A cut on the fold's side has to
+lie at the gates that read the frozen ``fold_go`` merged with other signals,
+which is where the search stands now.
