@@ -46,6 +46,12 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
+# Nets named in SYNTH_KEEP_NETS keep their names, so that a later change of
+# the logic behind them can be patched there
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
