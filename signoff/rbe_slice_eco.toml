@@ -18,7 +18,24 @@ gds = "build/rbe_slice_eco/6_final.gds"
 [frozen]
 start = "$eco_start/5_route.def"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
-except = []
+except = [
+  "g_bank[0].u_arbiter.loss_count[0]$_DFFE_PP_",
+  "g_bank[0].u_arbiter.loss_count[1]$_DFFE_PP_",
+  "g_bank[0].u_arbiter.loss_count[2]$_DFFE_PP_",
+  "g_bank[0].u_arbiter.loss_flag$_DFF_P_",
+  "g_bank[1].u_arbiter.loss_count[0]$_DFFE_PP_",
+  "g_bank[1].u_arbiter.loss_count[1]$_DFFE_PP_",
+  "g_bank[1].u_arbiter.loss_count[2]$_DFFE_PP_",
+  "g_bank[1].u_arbiter.loss_flag$_DFF_P_",
+  "g_bank[2].u_arbiter.loss_count[0]$_DFFE_PP_",
+  "g_bank[2].u_arbiter.loss_count[1]$_DFFE_PP_",
+  "g_bank[2].u_arbiter.loss_count[2]$_DFFE_PP_",
+  "g_bank[2].u_arbiter.loss_flag$_DFF_P_",
+  "g_bank[3].u_arbiter.loss_count[0]$_DFFE_PP_",
+  "g_bank[3].u_arbiter.loss_count[1]$_DFFE_PP_",
+  "g_bank[3].u_arbiter.loss_count[2]$_DFFE_PP_",
+  "g_bank[3].u_arbiter.loss_flag$_DFF_P_",
+]
 reason = "the new flops of the age rule join existing leaves of the clock tree"
 
 [[goal]]

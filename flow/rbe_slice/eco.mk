@@ -20,9 +20,14 @@ $(BUILD)/eco/src.stamp: FORCE
 $(ECO_DESIGN): $(BUILD)/eco/src.stamp
 	$(MAKE) --no-print-directory eco-src
 
-$(ECO)/synth.stamp: FORCE $(ECO_DESIGN)
-	$(call stamp,$(ECO_RTL) $(SLICE_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk,)
+# The reference synthesis keeps the nets at which the age rule enters the
+# frozen logic, so that the patch search finds them under their names.
+ECO_KEEP_NETS = fold_go drain_go head_pop fold_select[*] fold_grant[*] drain_grant[*]
 
+$(ECO)/synth.stamp: FORCE $(ECO_DESIGN)
+	$(call stamp,$(ECO_RTL) $(SLICE_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk,$(ECO_KEEP_NETS))
+
+$(ECO)/1_synth.v: export SYNTH_KEEP_NETS = $(ECO_KEEP_NETS)
 $(ECO)/1_synth.v: $(ECO)/synth.stamp
 	$(call synthesize,rbe_slice,$(ECO)/synth,$(ECO_RTL),$(SLICE_SDC),$(SLICE_MACRO_LIBS),,)
 	cp $(ECO)/synth/netlist.v $@
@@ -35,21 +40,44 @@ $(ECO)/%: export SDC_FILE = $(SLICE_SDC)
 $(ECO)/%: export LAYOUT_HOOKS = tools/layout_hooks.tcl
 $(ECO)/%: export ECO_HOOKS = tools/eco_hooks.tcl
 $(ECO)/%: export ECO_START := $(ECO_START)
+$(ECO)/%: export ECO_PYTHON = $(abspath $(ECO_VENV))/bin/python
 
-ECO_FLOW = $(SLICE_BACK) flow/lib/scan.tcl flow/lib/eco.tcl flow/rbe_slice/eco.tcl
+ECO_FLOW = $(SLICE_BACK) flow/lib/scan.tcl flow/lib/eco.tcl flow/lib/eco_patch.py flow/rbe_slice/eco.tcl
+
+# The patch search's SAT solver comes from PyPI, into a folder of the build's own.
+ECO_VENV = $(BUILD)/venv
+ECO_SOLVER = python-sat==1.8.dev16
+
+$(ECO_VENV)/done:
+	rm -rf $(ECO_VENV)
+	python3 -m venv $(ECO_VENV)
+	$(ECO_VENV)/bin/pip install --quiet $(ECO_SOLVER)
+	touch $@
 
 .PHONY: eco eco-frozen eco-gds eco-views eco-equivalence eco-top-gds
 
 # The routed slice with the change, held to what it must keep
 eco: $(ECO)/6_eco.odb $(ECO)/frozen/verdict.txt
 
-$(ECO)/eco.stamp: FORCE | $(ECO)/1_synth.v $(ECO_START)/5_route.odb
+$(ECO)/eco.stamp: FORCE | $(ECO)/1_synth.v $(ECO_START)/5_route.odb $(ECO_VENV)/done
 	$(call stamp,$(ECO_START)/5_route.odb $(ECO)/1_synth.v $(SLICE_SDC) $(COMMON_SDC) $(ECO_FLOW) tools/layout_hooks.tcl tools/eco_hooks.tcl,)
 
 $(ECO)/6_eco.odb: $(ECO)/eco.stamp
 	$(call layout,flow/rbe_slice/eco.tcl,$(ECO)/logs/6_eco.log)
 	grep -E '^(eco|scan|6_eco):' $(ECO)/logs/6_eco.log | grep -v ' on leaf '
 	grep -E '^(eco: cells|6_eco: wns|6_eco: [0-9]+ violations after)' $(ECO)/logs/6_eco.log
+	$(MAKE) --no-print-directory eco-patch-check-fails
+
+# The stage's own proof of the edited slice is seen to fail on the routed
+# slice as it stood, which lacks the change.
+ECO_PATCH_LIBS = $(foreach lib,$(SYNTH_SS_LIBS) $(SLICE_MACRO_LIBS),--lib $(lib))
+
+.PHONY: eco-patch-check-fails
+eco-patch-check-fails:
+	if $(ECO_VENV)/bin/python flow/lib/eco_patch.py check --old $(ECO)/6_eco.start.v --new $(ECO)/1_synth.v \
+	    $(ECO_PATCH_LIBS) --held scan_en=0 --ignore 'scan_out*' > $(ECO)/logs/patch_check_unpatched.log 2>&1; then \
+	  echo "the patch check passed the slice without the change"; exit 1; fi
+	grep -E 'differ' $(ECO)/logs/patch_check_unpatched.log | head -3
 
 # The clock tree, the macros and the power grid are held to the start
 # database, and the cells added or moved to 300. The check is shown first to

@@ -9,12 +9,9 @@ source [file dirname [info script]]/../lib/eco.tcl
 
 set start $::env(ECO_START)
 set stage 6_eco
-set eco_tie_high TIEHIx1_ASAP7_75t_L
-set eco_tie_low TIELOx1_ASAP7_75t_L
 
-# Scan is compared as the equivalence check does: held off, with its ports left out.
-set ::eco::held {scan_en 0}
-set ::eco::inserted_ports {scan_in* scan_out*}
+# Scan is compared as the equivalence check does: held off, with its ports
+# left out (the patch search's --held and --ignore below).
 
 flow_read_corners
 read_db $start/5_route.odb
@@ -46,17 +43,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "eco: chain $chain of [llength [scan_chain_flops $block $chain]] flops before the change"
 }
 
-# Netlists: the routed slice's own and the patched synthesis
+# The patch is computed outside the layout tool, from the routed slice's own
+# netlist and the patched synthesis, and proved there (flow/lib/eco_patch.py).
 write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $build/$stage.start.v
-puts "eco: [eco_read_netlist old $build/$stage.start.v] cells in the routed slice"
-puts "eco: [eco_read_netlist new $netlist] cells in the patched netlist"
-set time [clock seconds]
-set changed [eco_changed_endpoints]
-puts "eco: both netlists simulated in [expr {[clock seconds] - $time}] s"
-set removed [eco_removed_leaves]
-if {[llength $removed] > 0} {
-  error "eco: the patched netlist lacks [llength $removed] registers or macros, such as [lindex $removed 0]"
+set patch_command [list $::env(ECO_PYTHON) [file dirname [info script]]/../lib/eco_patch.py]
+foreach lib $slow_libs {
+  lappend patch_libs --lib $lib
 }
+set time [clock seconds]
+if {[catch {exec {*}$patch_command plan --old $build/$stage.start.v --new $netlist {*}$patch_libs \
+      --held scan_en=0 --ignore scan_out* --plan $build/$stage.plan.tcl >@ stdout 2>@ stderr} message]} {
+  error "eco: no patch: $message"
+}
+puts "eco: patch found in [expr {[clock seconds] - $time}] s"
+set ::eco::plan {}
+source $build/$stage.plan.tcl
 
 # Rooms beside the arbiters: the blockages without an instance that
 # placement left, each taken by the bank whose arbiter registers lie nearest
@@ -121,124 +122,112 @@ proc endpoint_room {name} {
   return [lindex [lsort [array names ::eco::room_centre]] 0]
 }
 
-# New registers, as scan flops under their RTL names
+# New registers, as scan flops under their RTL names, in their banks' rooms;
+# new gates first in the room of bank 0, and placed below. Nets that the plan
+# names {new ..} are made here.
 array set twin $scan_flop_map
 set new_flops {}
-foreach name $::eco::cell_list(new) {
-  set master $::eco::master(new,$name)
-  if {[eco_kind $master] ne "leaf" || [info exists ::eco::master(old,$name)]} {
+set new_net [dict create]
+set clock_root [dict create]
+foreach edit $::eco::plan {
+  if {[lindex $edit 0] ne "cell"} {
     continue
   }
-  if {![info exists twin($master)] || [scan_matches $name $scan_exclude]} {
-    error "eco: new register $name ($master) has no place on a scan chain"
-  }
-  set room [endpoint_room $name]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin($master)] [eco_db_name $name]]
-  $inst setLocation {*}$::eco::room_centre($room)
-  $inst setPlacementStatus PLACED
-  set ::eco::cell_room($inst) $room
-  lappend ::eco::added $inst
-  lappend new_flops $inst
-}
-
-# Changed endpoints. Loads of old nets move onto new logic where that mends
-# them, and the cones of the rest, the new registers' among them, are copied.
-# Returns the moves and the number of cones copied.
-proc eco_apply {changed} {
-  set block [ord::get_db_block]
-  set time [clock seconds]
-  lassign [eco_find_moves $changed] moves wrong
-  puts "eco: moves found in [expr {[clock seconds] - $time}] s"
-  foreach {old_net new_net} $moves {
-    lassign [eco_netlist_source old $old_net] kind name
+  lassign $edit - name master pins
+  if {[eco_kind $master] eq "leaf"} {
+    if {![info exists twin($master)] || [scan_matches $name $scan_exclude]} {
+      error "eco: new register $name ($master) has no place on a scan chain"
+    }
     set room [endpoint_room $name]
-    puts "eco: $old_net, [eco_move_loads $old_net $new_net $room], room of bank $room"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin($master)] [eco_db_name $name]]
+    $inst setLocation {*}$::eco::room_centre($room)
+    $inst setPlacementStatus PLACED
+    set ::eco::cell_room($inst) $room
+    lappend ::eco::added $inst
+    lappend new_flops $inst
+  } else {
+    set inst [eco_new_cell $master [lindex [lsort [array names ::eco::room_centre]] 0]]
   }
-  set copied 0
-  foreach endpoint $changed {
-    lassign $endpoint kind name pin new_net old_net
-    set key [expr {$kind eq "port" ? "port/$name" : "$name/$pin"}]
-    if {$old_net ne "" && $key ni $wrong} {
-      continue
-    }
-    if {$kind eq "port"} {
-      set iterm NULL
-      foreach candidate [[[$block findBTerm $name] getNet] getITerms] {
-        set inst [$candidate getInst]
-        if {[$candidate isOutputSignal] && [eco_kind [[$inst getMaster] getName]] eq "buffer"} {
-          set iterm [eco_signal_input $inst]
-        }
+  set plan_cell($name) $inst
+  foreach {pin net} $pins {
+    if {[lindex $net 0] eq "new" && [[$inst findITerm $pin] isOutputSignal]} {
+      set db_net [odb::dbNet_create $block [lindex $net 1]]
+      if {$db_net eq "NULL"} {
+        error "eco: net [lindex $net 1] exists already"
       }
-      if {$iterm eq "NULL"} {
-        error "eco: output $name has no port buffer"
-      }
-    } else {
-      set iterm [[$block findInst [eco_db_name $name]] findITerm $pin]
+      [$inst findITerm $pin] connect $db_net
+      dict set new_net [lindex $net 1] $db_net
+      lappend ::eco::touched $db_net
     }
-    eco_reconnect $iterm [eco_build $new_net [endpoint_room $name]]
-    incr copied
   }
-  list $moves $copied
 }
 
-set ::eco::dropped {}
-set ::eco::touched {}
-lassign [eco_apply $changed] moves copied
-set new_gates [expr {[llength $::eco::added] - [llength $new_flops]}]
-puts "eco: [llength $changed] endpoints changed, [expr {[llength $moves] / 2}] nets' loads moved, $copied cones copied"
-puts "eco: [llength $new_flops] registers and $new_gates gates added"
+proc plan_net {net new_net} {
+  switch [lindex $net 0] {
+    new {
+      return [dict get $new_net [lindex $net 1]]
+    }
+    old {
+      set db_net [eco_db_net [lrange $net 1 end]]
+      if {$db_net eq "NULL"} {
+        error "eco: the database has no net for $net"
+      }
+      return $db_net
+    }
+  }
+  error "eco: unknown net $net in the plan"
+}
 
+set moved_loads 0
+foreach edit $::eco::plan {
+  if {[lindex $edit 0] eq "cell"} {
+    lassign $edit - name master pins
+    set inst $plan_cell($name)
+    foreach {pin net} $pins {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[lindex $net 0] eq "clock"} {
+        dict set clock_root $inst [lrange $net 1 end]
+        continue
+      }
+      $iterm connect [plan_net $net $new_net]
+      lappend ::eco::touched [$iterm getNet]
+    }
+  } else {
+    lassign $edit - name pin net
+    set inst [$block findInst [eco_db_name $name]]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "eco: the database has no pin $name/$pin"
+    }
+    eco_reconnect [$inst findITerm $pin] [plan_net $net $new_net]
+    incr moved_loads
+  }
+}
+set new_gates [expr {[llength $::eco::added] - [llength $new_flops]}]
+puts "eco: [llength $new_flops] registers and $new_gates gates added, $moved_loads loads moved onto new logic"
 set swept [eco_sweep]
 puts "eco: [llength $swept] gates without a load removed"
 
-# The edited netlist must compute at every endpoint what the patched netlist
-# computes, on patterns other than those that chose the moves, three sets in
-# a row. A move can fit those patterns and still differ in a rare case, such
-# as one that needs a second move that no endpoint showed. Where endpoints
-# differ, the edited slice takes the routed slice's place, and moves are
-# found again on these patterns: its endpoints that differ are mended by
-# moves of their own or by copies of their cones. Endpoints count as changed
-# by their values alone from here on.
-set ::eco::by_value 1
-set clean 0
-for {set seed 1} {$clean < 3} {incr seed} {
-  eco_forget edited
-  set ::eco::seed $seed
-  write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $build/$stage.edited.v
-  eco_read_netlist edited $build/$stage.edited.v
-  set differing [eco_differing_endpoints edited]
-  puts "eco: the edited slice differs from the patched netlist at [llength $differing] of its [llength $::eco::endpoints(new)] endpoints on patterns $seed"
-  if {[llength $differing] == 0} {
-    incr clean
-    continue
-  }
-  set clean 0
-  foreach key [lrange $differing 0 9] {
-    puts "eco: differing $key"
-  }
-  if {$seed >= 12} {
-    error "eco: the edited slice still differs from the patched netlist, at [lindex $differing 0]"
-  }
-  eco_forget old
-  array unset ::eco::moved
-  array unset ::eco::downstream
-  eco_read_netlist old $build/$stage.edited.v
-  set changed [eco_changed_endpoints]
-  lassign [eco_apply $changed] round_moves round_copied
-  puts "eco: on patterns $seed, [llength $changed] endpoints mended by [expr {[llength $round_moves] / 2}] moves and $round_copied cones copied"
-  lappend moves {*}$round_moves
-  incr copied $round_copied
-  set swept [concat $swept [eco_sweep]]
+# The edited slice is proved equal to the patched netlist once more, from the
+# database as edited: every endpoint, by the solver.
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $build/$stage.edited.v
+if {[catch {exec {*}$patch_command check --old $build/$stage.edited.v --new $netlist {*}$patch_libs \
+      --held scan_en=0 --ignore scan_out* >@ stdout 2>@ stderr} message]} {
+  error "eco: the edited slice differs from the patched netlist: $message"
 }
-puts "eco: the edited slice equals the patched netlist on three pattern sets in a row, the last [expr {$seed - 1}]"
-puts "eco: [llength $swept] gates without a load removed in all"
 
-# Each new gate goes to the room nearest the mean place of the pins that it
-# meets, the new ones counted at their rooms, in a few rounds, so that logic
-# built for one bank's endpoint but fed from another bank's registers sits
-# with the registers. The new registers stay in their banks' rooms.
+
+# The new registers stay in their banks' rooms. Each new gate goes to the
+# mean place of the cells that its nets meet, the new ones at their places of
+# the round before, in a few rounds: much of the changed logic feeds the input
+# FIFO and the banks' row registers, far from the arbiters, and gates kept in
+# the rooms left its paths 430 ps short on the first ECO layout (runs record).
+# Fillers make way and are placed again at the end; no cell of the routed
+# slice moves.
+remove_fillers
 for {set round 0} {$round < 4} {incr round} {
-  set changed_rooms 0
   foreach inst $::eco::added {
     if {[lsearch -exact $new_flops $inst] >= 0} {
       continue
@@ -259,30 +248,14 @@ for {set round 0} {$round < 4} {incr round} {
         }
       }
     }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    set room [nearest_room [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    if {$room ne $::eco::cell_room($inst)} {
-      set ::eco::cell_room($inst) $room
-      $inst setLocation {*}$::eco::room_centre($room)
-      incr changed_rooms
+    if {[llength $xs] > 0} {
+      set target($inst) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      $inst setLocation {*}$target($inst)
     }
   }
-  if {$changed_rooms == 0} {
-    break
-  }
-}
-foreach room [lsort [array names ::eco::room_centre]] {
-  set count 0
-  foreach inst $::eco::added {
-    incr count [expr {$::eco::cell_room($inst) eq $room}]
-  }
-  puts "eco: $count new cells in the room of bank $room"
 }
 
-# Placement: the new cells are legalized in their rooms, and no other cell
-# moves.
+# Placement: the new cells are legalized, and no other cell moves.
 # Banks whose arbiters share a room name its blockage once each.
 foreach blockage [lsort -unique [lmap {bank blockage} [array get room_blockage] {set blockage}]] {
   odb::dbBlockage_destroy $blockage
@@ -299,12 +272,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set farthest 0.0
+set in_rooms 0
 foreach inst $::eco::added {
-  lassign $::eco::room_centre($::eco::cell_room($inst)) x y
+  if {[info exists target($inst)]} {
+    lassign $target($inst) x y
+  } else {
+    lassign $::eco::room_centre($::eco::cell_room($inst)) x y
+    incr in_rooms
+  }
   lassign [$inst getLocation] cell_x cell_y
   set farthest [expr {max($farthest, (abs($cell_x - $x) + abs($cell_y - $y)) / 1000.0)}]
 }
-puts [format "eco: new cells placed at most %.1f um from their room's centre" $farthest]
+puts "eco: $in_rooms new cells in the rooms, [expr {[llength $::eco::added] - $in_rooms}] at the mean place of their nets"
+puts [format "eco: new cells placed at most %.1f um from their aim" $farthest]
 
 # New flops join the nearest leaf of the tree below their clock gate, and the
 # chain of a flop on that leaf, right behind it.
@@ -363,11 +343,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 foreach flop $new_flops {
-  set name [string map {\\ {}} [$flop getName]]
-  set source [eco_netlist_source new [dict get $::eco::inputs(new,$name) CLK]]
+  set source [dict get $clock_root $flop]
   set root [eco_db_net $source]
   if {$root eq "NULL" || [$root getSigType] ne "CLOCK"} {
-    error "eco: no clock tree on $source for $name"
+    error "eco: no clock tree on $source for [$flop getName]"
   }
   set box [$flop getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -418,6 +397,60 @@ foreach flop $new_flops {
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan: chain $chain holds [llength [scan_chain_flops $block $chain]] flops"
+}
+
+# Repair of the new logic before it is routed, where the hooks give one: the
+# cells that the routed slice had are held, and new cells and buffers are
+# then legalized with every other cell locked.
+if {[info procs eco_placed_repair] ne ""} {
+  # Repair may take out nets, so the touched ones are kept by name.
+  set touched_names {}
+  foreach net [lsort -unique $::eco::touched] {
+    if {![info exists ::eco::gone($net)]} {
+      lappend touched_names [$net getName]
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[info exists start_cell([$inst getName])] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[info exists start_cell([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  eco_placed_repair $setup_margin $hold_margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set ::eco::touched {}
+  array unset ::eco::gone
+  foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend ::eco::touched $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![info exists start_cell([$inst getName])]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend ::eco::touched $net
+        }
+      }
+    }
+  }
+  puts [format "eco: after the repair on placement, wns %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 # Routing of what the edits touched. Wires of nets that lost or gained a pin
