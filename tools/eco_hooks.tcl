@@ -22,5 +22,5 @@ proc eco_placed_repair {setup_margin hold_margin} {
   set_opt_config -area_per_period 30
   estimate_parasitics -placement
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -sequence {size swap}
+  repair_timing -setup -setup_margin $setup_margin -sequence {size swap buffer}
 }
