@@ -4,17 +4,91 @@ ECO of the drain age rule on the routed slice
 These runs bring the age rule (specification, Drain age rule (late change))
 into the routed slice of the clean run of commit fbb4eb4 with the ECO stage
 (``make eco``, ``flow/rbe_slice/eco.tcl`` and ``flow/lib/eco.tcl``). Each
-starts from the same routed database and the same patched synthesis (26,958
-cells, 8,888 flip-flops, 16 of them new: ``loss_flag`` and ``loss_count`` of
-each bank's arbiter). The stage compares the two netlists on random values of
-their registers, ports and macro outputs. With the rule, 710 of the 10,802
+starts from the same routed database and a patched synthesis with 8,888
+flip-flops, 16 of them new (``loss_flag`` and ``loss_count`` of each bank's
+arbiter): 26,958 cells for the earlier trials, and 26,785 for the exact
+search, whose synthesis keeps the named nets. With the rule, 710 of the 10,802
 endpoints compute something new, because the grants feed the fold and drain
 pipelines, the row-valid bits and the input FIFO's pop.
 
-No run so far has reached an edited slice that equals the patched netlist on
-three pattern sets in a row, so no ECO database, sign-off or hand-off of the
-ECO revision exists yet. All runs stopped inside the stage, before placement
-and routing of the new cells.
+The runs below the first table used a random-pattern search that never
+converged; they are kept as they were recorded. The exact search that
+replaced it (``flow/lib/eco_patch.py``, from commit 5ad9abd) gave the first
+ECO layout.
+
+Exact patch search and the ECO layouts
+--------------------------------------
+
+The search runs outside the layout tool on the routed slice's own netlist
+and the patched synthesis, which keeps ``fold_go``, ``drain_go``,
+``head_pop`` and the grants under their names. A SAT solver decides which
+endpoints change; simulation chooses moves of old nets' loads onto new nets
+(an old net that computes what a new net computes with the new registers at
+reset); a copied gate reuses an old net only where the solver proves the two
+equal; and the edited netlist is then proved equal to the patched one at
+every endpoint, counterexamples restarting the search. The layout tool
+applies the plan and proves the edited database again with the same solver.
+
+Figures of the run that the ECO sign-off reads (``make eco`` at commit
+a839b1c, on the routed slice of the clean run of fbb4eb4):
+
+- 710 of the 10,802 endpoints change (the solver; 694 counterexamples join
+  4,096 random patterns). 1,288 candidate moves, 37 kept, 40 loads moved.
+- One round: 246 cells in the plan (16 registers, 230 gates), 30 old gates
+  swept, and all 10,802 endpoints of the edited database proved equal to the
+  patched netlist. The same proof run on the slice without the change fails
+  (694 endpoints differ and 16 are missing), as it must
+  (``make eco-patch-check-fails``).
+- Repair on placement: 24 buffers and 71 cells resized, all new; the routed
+  repair added one more. 271 cells added, 30 removed, none moved or resized
+  among the routed slice's own; 364 nets routed again, no router violation
+  and no antenna violation.
+- The new registers joined existing leaves of the tree and the chains, which
+  now hold 2,225, 2,222, 2,220 and 2,217 flops.
+- Timing at the end of the stage (extracted): setup +51.1 ps at the slow
+  corner, hold +10.2 ps at the fast corner.
+- The project's frozen-layout check: 271 added or moved (limit 300), clock
+  tree (460 cells), macros (8) and grid (63,400 shapes) unchanged.
+
+.. list-table:: ECO layouts, slice of fbb4eb4, each after the patch above
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - placement and repair of the new cells
+     - cells added
+     - timing at the end of the stage
+   * - gates in the rooms beside the arbiters, repair on extracted wires
+       only
+     - 253
+     - setup -434.6 ps. The routed repair's rounds were undone: the band is
+       crowded and most changed cells did not route (RCX-0953)
+   * - as above, with a repair on placement of every kind, hold too
+     - 545
+     - setup +25.6 ps, but over the budget of 300, and the repair's own
+       legalization moved 6,005 cells of the routed slice
+   * - routed slice's cells locked; repair on placement by sizes and pin
+       swaps only
+     - 267
+     - setup -194.1 ps
+   * - as above, gates at the mean place of their nets (registers in the
+       rooms), inverter pairs of the plan cancelled
+     - 247
+     - setup -153.4 ps, TNS -23.8 ns
+   * - as above, the repair may also buffer (the stage as committed)
+     - 271
+     - setup +51.1 ps, hold +10.2 ps
+
+The rooms kept beside the arbiters hold the 16 new registers only: most of
+the changed logic feeds the input FIFO's pop and the banks' row registers,
+up to 37 um from the rooms, and kept in the rooms it missed setup by 434.6
+ps. This departs from the ECO plan's rooms for the gates, on that evidence.
+
+Random-pattern search, earlier trials
+-------------------------------------
+
+No run of the random-pattern search reached an edited slice that equals the
+patched netlist on three pattern sets in a row. All runs stopped inside the
+stage, before placement and routing of the new cells.
 
 .. list-table:: Trials of the patch search, slice of fbb4eb4
    :header-rows: 1
@@ -82,3 +156,27 @@ still differed on the first set and had their cones copied, and 26, 9 and 3
 endpoints differed on the next three sets. A cut on the fold's side has to
 lie at the gates that read the frozen ``fold_go`` merged with other signals,
 which is where the search stands now.
+
+Sign-off of the ECO'd slice
+---------------------------
+
+``signoff run signoff/rbe_slice_eco.toml`` on the layout of commit a839b1c,
+with the configuration that also carries the frozen slice's modes, crossings
+and port budgets (an earlier run without them failed ``crossings`` on the
+reset synchronizer and was stopped). Excerpt::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for rbe_slice_eco: run once with --record, and commit it
+    figures: ... setup_slack_ns=0.066951 hold_slack_ns=0.009469 power_mw=41.715 eco_cells_added_or_moved=271
+    SIGNOFF FAIL rbe_slice_eco (not signed off): 29 passed; failed: record
+
+29 checks passed and only ``record`` failed, since the ECO revision had no
+row yet in runs/signoff.csv. Sign-off's setup slack (+67.0 ps) differs from
+the stage's own report (+51.1 ps). The first sign-off of the ECO'd slice,
+with ``--only frozen``, had failed ``clock_tree`` on the 16 new flops, which
+the configuration now lists as exceptions.

@@ -13,6 +13,16 @@ synth = "build/rbe_slice_eco/1_synth.v"
 def = "build/rbe_slice_eco/6_eco.def"
 gds = "build/rbe_slice_eco/6_final.gds"
 
+# The frozen slice's modes, crossings and port budgets, unchanged
+[[mode]]
+name = "func"
+sdc = ["constraints/rbe_slice_func.sdc"]
+vars = { hold_test_ports = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbe_slice_shift.sdc"]
+
 # The macros and the power grid are held to the start by checks/frozen_layout.tcl,
 # which [frozen] has no item for.
 [frozen]
@@ -69,3 +79,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after the floorplan"
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the slice's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the synchronized reset released, so in shift the raw reset clears only the synchronizer's own flops"
+
+# Port budgets from the top floorplan. Every slice port is registered at both ends, and the
+# top's end register sits at the spine end of the channel.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
