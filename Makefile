@@ -252,9 +252,14 @@ include checks/checks.mk
 # ECO revision's checks and folder are left out where its layout failed.
 # SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv,
 # after a change that moves them, and SIGNOFF_RELEASE=--release applies the
-# release bars.
+# release bars. The sign-off command refuses the two in one run, since a
+# release compares its figures with the committed record: record first,
+# commit runs/signoff.csv, then release.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
+ifneq ($(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),)
+$(error SIGNOFF_RECORD and SIGNOFF_RELEASE go in runs of their own: record, commit runs/signoff.csv, then release)
+endif
 SIGNOFF_THREADS = 4
 ECO_LAYOUT_DONE = $(BUILD)/signoff/eco_layout.done
 

@@ -191,3 +191,16 @@ eco-four-state:
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+# Pictures of the ECO: the macros and the added cells alone, the whole slice
+# and the box around the change. The documents show small copies (ImageMagick).
+.PHONY: eco-picture
+$(ECO)/6_eco.png $(ECO)/6_eco_zoom.png: $(ECO)/6_eco.odb flow/lib/eco_picture.tcl
+	PICTURE_DEF=$(ECO)/6_eco.def PICTURE_CHANGES=$(ECO)/reports/6_eco.changes.rpt PICTURE=$@ \
+	  PICTURE_ZOOM=$(if $(findstring zoom,$@),1,0) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/eco_picture.tcl > $(ECO)/logs/$(notdir $@).log 2>&1 || { tail -5 $(ECO)/logs/$(notdir $@).log; exit 1; }
+	grep '^eco_picture:' $(ECO)/logs/$(notdir $@).log
+
+eco-picture: $(ECO)/6_eco.png $(ECO)/6_eco_zoom.png
+	convert $(ECO)/6_eco.png -resize 400x -colors 64 doc/images/rbe_slice_eco.png
+	convert $(ECO)/6_eco_zoom.png -resize 600x -colors 64 doc/images/rbe_slice_eco_zoom.png
