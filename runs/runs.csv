@@ -60,3 +60,5 @@ slice_route_32_rooms_joined,2026-12-23,1cc1f04,rbe_slice,routing,247.2,0.0,10.8,
 top_route_32,2026-12-23,1cc1f04,rbe_top,sign-off partial,42.1,0.0,4.4,0,0,167082,"top on the 3:2 slices, die 364.01 x 459.00 um: slack, electrical and clocks pass, port skew 10.9 ps"
 slice_signoff_clean_fbb4eb4,2026-12-23,fbb4eb4,rbe_slice,sign-off,237.4,0.0,9.4,0,0,32072,"make signoff from a clean clone: SIGNOFF PASS, 27 checks; drop 0.69%, port skew 16.0 ps, clock skew 32.1 ps, wire 379,478 um"
 top_signoff_clean_fbb4eb4,2026-12-23,fbb4eb4,rbe_top,sign-off,60.9,0.0,12.9,0,0,167082,"make signoff from a clean clone: SIGNOFF PASS, 29 checks; drop VDD 1.11% and VSS 1.40% at the south port buffers, port skew 24.2 ps, 191.3 mW, wire 821,208 um; own checks all pass"
+slice_eco_signoff_record,2026-12-23,bae4c4d,rbe_slice,sign-off,67.0,0.0,9.5,0,0,32072,"ECO revision, --record: SIGNOFF PASS, 29 checks; 271 cells added, drop 0.70%, 41.7 mW"
+top_eco_signoff_record,2026-12-23,bae4c4d,rbe_top,sign-off,60.9,0.0,12.9,0,0,167082,"ECO revision, --record: SIGNOFF PASS, 30 checks; drop VDD 1.127% and VSS 1.425%, 194.6 mW; two age-rule mutants survive the top's bench"

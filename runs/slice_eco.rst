@@ -83,6 +83,36 @@ the changed logic feeds the input FIFO's pop and the banks' row registers,
 up to 37 um from the rooms, and kept in the rooms it missed setup by 434.6
 ps. This departs from the ECO plan's rooms for the gates, on that evidence.
 
+Recorded sign-off of the ECO revision at both levels
+----------------------------------------------------
+
+``make signoff-eco SIGNOFF_RECORD=--record`` at commit bae4c4d, on the ECO
+layout above (the build of commit a839b1c's stage, unchanged since), ran the
+slice's sign-off and then the top's, which reads the slice's run, and wrote
+both revisions' rows into runs/signoff.csv. The slice took 29 minutes and
+the top 69, at ``-j 4``. Excerpt::
+
+    SIGNOFF PASS rbe_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rbe_top_eco: 30 passed; not applicable: frozen, antenna, faults, record
+    slice: setup +66.95 ps (func, SS), hold +9.47 ps (func, FF), 41.72 mW, drop 0.70% (VSS)
+    top:   setup +60.86 ps (func, SS), hold +12.94 ps, 194.63 mW, drop VDD 1.127% and VSS 1.425%,
+           port skew 24.3 ps (core_clk, SS)
+
+The top's own netlist and layout are the frozen top's; its timing on the ECO
+slices' views met without a change there. Its VSS drop rose from 1.403% to
+1.425% with the ECO slices' power, which leaves 0.075 points against the
+top's bar of 1.5%.
+
+The mutant runs passed at both levels (slice: 90.0% of all and 65.0% of the
+control mutants by the design's own bench). At the top two of the
+survivors lie in the age rule: ``loss_count == 3'd7`` inverted in slice 1's
+bank 1 arbiter, and ``loss_flag`` stuck at 1 in slice 3's bank 3 arbiter.
+The top's bench has no run in which folds hold a drain off long enough for
+the rule to act, so it cannot see either. The slice's mutant run lists no
+survivor in the arbiter; whether its sample held these two mutants was not
+read. They stand as listed weaknesses of the top's bench on the ECO
+revision.
+
 Random-pattern search, earlier trials
 -------------------------------------
 
