@@ -432,3 +432,39 @@ s, which it reports as no answer.
 Sign-off's latest draw, on the bench as it now stands, caught 27 of 30 mutants
 over all modules and 19 of 20 in control logic at the top, and 27 of 30 and 16
 of 20 at the slice. The survivors are those in the table.
+
+The ECO revision's draws (sign-off of the ECO revision with ``--record`` at
+commit bae4c4d) left at the slice the same faults as the rows above, under
+other numbers (slice 5, 17, 95, 96, 98 and 103), and at the top the same four
+(top 10, 23, 32 and 103) and two more, both in the drain age rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 44 18
+
+   * - mutant
+     - level
+     - why the top's bench cannot see it
+     - run that catches it
+   * - ``rbe_bank_arbiter.sv``, ``loss_count == 3'd7`` inverted in the age
+       test of slice 1's bank 1
+     - top 7 (ECO)
+     - The rule changes only in which cycle a drain read of one bank wins
+       over a fold. At the top's ports that shows only as the timing of drain
+       beats and credits, which the interface leaves free and which passes
+       through the crossbar and the spare path, and the bench may not reach
+       inside the design.
+     - the slice's directed runs fail on it in that one bank:
+       ``make eco-fault-bank1_age_compare_inverted`` (age_heavy, age_reset
+       and age_sweep fail at ``beat_credit``)
+   * - ``rbe_bank_arbiter.sv``, ``loss_flag`` stuck at 1 in slice 3's bank 3
+     - top 102 (ECO)
+     - The drain then wins after seven losses instead of eight, which moves
+       one drain read by a cycle; as above, the top's ports show it only in
+       timing that the interface leaves free.
+     - ``make eco-fault-bank3_loss_flag_stuck`` (the same three runs fail)
+
+Each of these runs applies a fault patch of eco/faults to a copy of the
+patched sources, with the fault confined to the one bank through a
+parameter, and passes only if the slice's directed runs fail. ``make
+eco-fault`` runs them together with the age rule one loss early in every bank.

@@ -51,14 +51,21 @@ eco-frozen-bench: eco-frozen-src
 	signoff run $(ECO_FROZEN)/rbe_slice_eco.toml -j 3 --only design,bench,coverage \
 	  --out $(BUILD)/signoff/rbe_slice_eco.frozen
 
-# The directed runs, shown to fail on the age rule one loss early
-eco-fault:
-	$(call eco_copy,$(ECO_FAULT),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) eco/faults/age_limit_seven.patch)
-	$(call eco_retarget,$(ECO_FAULT),)
-	if signoff run $(ECO_FAULT)/rbe_slice_eco.toml -j 3 --only coverage --out $(BUILD)/signoff/rbe_slice_eco.fault \
-	  > $(ECO_FAULT)/signoff.log 2>&1; then \
-	  echo "eco: the directed runs passed the age rule one loss early"; exit 1; fi
-	grep -h -m1 'BENCH FAIL age_' $(BUILD)/signoff/rbe_slice_eco.fault/coverage/*/test=age_*.log
+# The directed runs, shown to fail on each fault of eco/faults: the age rule
+# one loss early in every bank, and the two mutants of the rule that survive
+# the top's bench, each in its one bank (the top's bench sees the slices at
+# the top's ports alone, where the rule's cycle is not observable)
+ECO_FAULTS = $(basename $(notdir $(wildcard eco/faults/*.patch)))
+
+eco-fault: $(addprefix eco-fault-,$(ECO_FAULTS))
+
+eco-fault-%:
+	$(call eco_copy,$(ECO_FAULT)/$*,$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) eco/faults/$*.patch)
+	$(call eco_retarget,$(ECO_FAULT)/$*,)
+	if signoff run $(ECO_FAULT)/$*/rbe_slice_eco.toml -j 3 --only coverage --out $(BUILD)/signoff/rbe_slice_eco.fault.$* \
+	  > $(ECO_FAULT)/$*/signoff.log 2>&1; then \
+	  echo "eco: the directed runs passed the fault $*"; exit 1; fi
+	grep -H -m1 'BENCH FAIL age_' $(BUILD)/signoff/rbe_slice_eco.fault.$*/coverage/*/test=age_*.log
 
 # The patched reference model, its tests and the throughput estimate with the
 # rule, and the pipeline model checked with its seeded faults. Outside CI.

@@ -110,8 +110,10 @@ bank 1 arbiter, and ``loss_flag`` stuck at 1 in slice 3's bank 3 arbiter.
 The top's bench has no run in which folds hold a drain off long enough for
 the rule to act, so it cannot see either. The slice's mutant run lists no
 survivor in the arbiter; whether its sample held these two mutants was not
-read. They stand as listed weaknesses of the top's bench on the ECO
-revision.
+read. The top's bench cannot see them (review table, "Mutants that the
+bench cannot see"); each confined to its one bank by a fault patch, both make
+the slice's directed runs fail (``make eco-fault``, three runs failing at
+``beat_credit`` for each).
 
 Random-pattern search, earlier trials
 -------------------------------------
