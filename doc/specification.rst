@@ -1086,14 +1086,21 @@ run                 what it checks
 ``stream_drain``    top bench. With the rule the earlier stripes of slice 0
                     are written to spare while the later ones stream in order.
 ``workload``        top bench. Prints the longest interval between two spare
-                    writes of one stripe beside the throughput.
+                    writes of one stripe beside the throughput, and with seed
+                    1 and 128 stripes fails if it exceeds this section's
+                    figure for the revision (13 or 255 cycles): a regression
+                    limit of the recorded run, which catches an arbiter of
+                    slice 0 that never ages or ages a loss early (192 and 20
+                    cycles).
 ==================  ==========================================================
 
 The slice bench drives one slice at its own ports and keeps a cycle model of
 its input FIFO, bank arbitration and drain reads. Every credit and every drain
 beat must come in the cycle that the model gives, with the data that the
 model's P and Q sums give. The directed runs are an extra bench of the sign-off
-configuration, so its coverage and mutant checks run them. With the threshold
+configuration, so its coverage and mutant checks run them; at a release only
+the design's own bench counts for mutants, which is why the workload run holds
+its interval to the recorded figure. With the threshold
 one loss early all three fail (``make eco-fault``). The pipeline model
 checks the rule at a limit of one loss, with the read-row select, and its seeded
 faults 6 (select by the request alone) and 7 (no refusal of an aged drain's

@@ -760,15 +760,24 @@ diff -ruN a/tb/rbe_tb.sv b/tb/rbe_tb.sv
      stripe_spare_count[stripe]++;
      if (stripe_spare_count[stripe] == 32 * stripe_lost_count[stripe]) begin
        stripe_state[stripe] = STATE_WRITTEN;
-@@ -2036,6 +2049,7 @@
+@@ -2036,6 +2049,16 @@
      rate = real'(beats_taken) / real'(last_beat_cycle - first_beat_cycle + 1);
      $display("FIGURE rebuild_beats_per_cycle %0.3f", rate);
      $display("FIGURE cycles %0d", last_beat_cycle - first_beat_cycle + 1);
 +    $display("FIGURE spare_wait_longest_cycles %0d", spare_wait_longest);
++    // The specification records this run's longest spare-write interval for
++    // each revision (Drain age rule (late change), the figures table). With
++    // the seed and size of that run the interval may not exceed it. This is a
++    // regression limit of the recorded run, not a bound that the rule gives:
++    // an arbiter that ages a loss early or never lengthens it.
++    if (seed == 1 && stripe_target == 128 && spare_wait_longest > (AGE_RULE ? 13 : 255)) begin
++      fail($sformatf("longest spare-write interval %0d cycles, over the %0d of the specification's workload run",
++                     spare_wait_longest, AGE_RULE ? 13 : 255));
++    end
      end_of_run();
    endtask
  
-@@ -2234,6 +2248,9 @@
+@@ -2234,6 +2257,9 @@
      int stripe_list [$];
      int count;
      int allowed;
@@ -778,7 +787,7 @@ diff -ruN a/tb/rbe_tb.sv b/tb/rbe_tb.sv
      setup_rows(12);
      set_width(16);
      set_enable(1'b1);
-@@ -2285,10 +2302,39 @@
+@@ -2285,10 +2311,39 @@
        // behind the command then reaches its bank two cycles after the beat
        // before it, which writes that bank in that cycle half of the time, so a
        // command costs at most two cycles.

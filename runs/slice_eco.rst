@@ -115,6 +115,35 @@ bench cannot see"); each confined to its one bank by a fault patch, both make
 the slice's directed runs fail (``make eco-fault``, three runs failing at
 ``beat_credit`` for each).
 
+Release run 1 and the workload's regression limit
+-------------------------------------------------
+
+``make signoff SIGNOFF_RELEASE=--release`` on a fresh clone of commit 4e01e70
+with an empty build folder gave SIGNOFF PASS for the frozen slice (28 checks)
+and the frozen top (30 checks), with ``record`` passing against the committed
+figures, and SIGNOFF FAIL for the ECO slice on ``mutants`` alone::
+
+    FAIL  mutants      1 of 2 items passed, 1711 s
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+At a release only the design's own bench counts, and the slice's directed
+runs of the age rule are an extra bench. Four survivors lay in the age rule of
+slice 0 (the design's bench is the top's bench around ``u_slice0``): bank 1's
+``loss_flag`` stuck at 1 (draws 13 and 101), bank 1's ``loss_count[2]`` stuck
+at 0 (100) and bank 3's ``drain_grant`` stuck at 1 in ``drain_lost`` (97). The
+mutated simulator of that run, started by hand with ``+signoff_mutant=N``,
+printed for the workload run a longest spare-write interval of 192 cycles
+for 97 and 100 (the bank never ages) and 20 for 13 and 101 (it ages a loss
+early), against 13 without a mutant. In ``stream_drain`` the ready gaps rose
+from 70 to 84 and 86, inside that run's allowance.
+
+The bench's workload run now fails, with seed 1 and 128 stripes, when the
+interval exceeds the specification's figure for the revision (13 with the
+rule, 255 without). ``signoff run signoff/rbe_slice_eco.toml --only
+bench,mutants`` with that bench: all 93.3% and control 80.0% by the design's
+own bench alone, all four survivors above caught, the bench figures
+unchanged.
+
 Random-pattern search, earlier trials
 -------------------------------------
 
