@@ -318,18 +318,26 @@ the bumps to the slices' M5 supply pins and its own cells, and each slice
 1.0% (7.0 mV) from its M5 pins. The chip's package and anything above the
 bumps are outside this budget.
 
-======  =====  =================  =============================================
-level   rail   static drop at TT  run
-======  =====  =================  =============================================
-slice   worst  0.69% (4.8 mV)     whole sign-off of the clean run of 8a9d34b
-top     VDD    0.84% (5.88 mV)    drop check alone on commit cf22bbb
-top     VSS    1.00% (7.03 mV)    drop check alone on commit cf22bbb. The clean
-                                  run of 8a9d34b, with VDD on the bottom row,
-                                  read 1.60% and failed.
-======  =====  =================  =============================================
+========  ======  =====  =================  ======================================
+revision  level   rail   static drop at TT  run
+========  ======  =====  =================  ======================================
+frozen    slice   worst  0.69% (4.8 mV)     closure run of commit fbb4eb4
+frozen    top     VDD    1.108% (7.76 mV)   closure run of commit fbb4eb4
+frozen    top     VSS    1.403% (9.82 mV)   closure run of commit fbb4eb4
+ECO       slice   worst  0.700% (4.90 mV)   ECO sign-off with ``--record`` at
+                                            commit bae4c4d
+ECO       top     VDD    1.127% (7.89 mV)   ECO sign-off with ``--record`` at
+                                            commit bae4c4d
+ECO       top     VSS    1.425% (9.97 mV)   ECO sign-off with ``--record`` at
+                                            commit bae4c4d
+========  ======  =====  =================  ======================================
 
-Both hot spots of the top at cf22bbb lie at the spare map
-``u_spare_path.g_map[1]`` beside the south pins (runs record "Clock tree, routing and GDS of the top").
+The top's hot spots lie at the port buffers beside the south pins
+(``port_buffer9086`` and ``port_buffer9072``, at x = 194.6 um). The top's VSS
+drop keeps 0.097 points against its 1.5% in the frozen revision and 0.075 in
+the ECO revision. The sum over both levels is 2.090% (frozen) and 2.125%
+(ECO) against the 2.5% budget (the project's own check, ``make
+own-checks``).
 
 Power is taken at TT on the testbench's workload run, with extracted
 parasitics and the specification's assumed macro power (2.0 mW for each
@@ -343,26 +351,23 @@ all 38). It is the mean over the run, not a peak.
    * - figure
      - value
      - run
-   * - engine on the workload
-     - 191.3 mW, 178.6 mW of it in the macros and
-       the slices
-     - clean run of 8a9d34b (README, runs record
-       "Clock tree, routing and GDS of the top")
-   * - one slice on the workload
-     - 40.8 mW, 16.0 mW of it in its macros
-     - clean run of 8a9d34b (runs record "Whole
-       sign-off run of the slice")
+   * - engine on the workload, frozen
+     - 191.3 mW
+     - closure run of commit fbb4eb4 (runs/signoff.csv)
+   * - one slice on the workload, frozen
+     - 40.8 mW
+     - closure run of commit fbb4eb4 (runs/signoff.csv)
+   * - engine on the workload, ECO
+     - 194.6 mW
+     - ECO sign-off with ``--record`` at commit bae4c4d (runs/signoff.csv)
+   * - one slice on the workload, ECO
+     - 41.7 mW, 33.2 mW of it in its macros
+     - ECO sign-off with ``--record`` at commit bae4c4d
    * - idle standard-cell power against the
        workload's
-     - 11.88%, against at most 15%
-     - the project's own checks on the clean run
-       of a6c8c1b (runs record "Clock tree,
-       routing and GDS of the top")
-
-The runs table's sign-off figures (``runs/signoff.csv``) give 193.23 mW for
-the engine and 41.18 mW for a slice. They come from the clean run of a6c8c1b,
-with the slices at 5:3 and a die of 168,396 um2, and have not been renewed
-since. No idle figure has been recorded for a later run.
+     - 11.55% (frozen), 10.96% (ECO), against at most 15%
+     - the project's own checks, closure run of commit fbb4eb4 (frozen) and
+       ``make eco-own-checks`` on the ECO sign-off runs (ECO)
 
 Revisions
 ---------
@@ -413,9 +418,37 @@ rule (late change)). Every port, every field, the data of each spare write
 and every order rule of the interface specification hold in both revisions,
 and software sees no difference. Only the timing of drain beats, spare
 writes and beat credits changes (interface specification, Drain age rule).
-The ECO revision's layout, its views and its hand-off folder have not been
-made in any recorded run, so the port timing and power figures above are the
-frozen revision's.
+The ECO revision changes no port budget and no pin. Its figures, from the
+ECO sign-off with ``--record`` at commit bae4c4d and the project's own checks
+on those runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - frozen (closure run of fbb4eb4)
+     - ECO
+   * - slice, setup at SS / hold at FF
+     - +237.4 ps / +9.4 ps
+     - +67.0 ps / +9.5 ps
+   * - top, setup at SS / hold at FF
+     - +60.9 ps / +12.9 ps
+     - +60.9 ps / +12.9 ps
+   * - top, port skew of ``core_clk`` at SS
+     - 24.2 ps
+     - 24.3 ps
+   * - flat clock, insertion at SS / skew at SS
+     - 428.8 ps / 49.9 ps
+     - 430.8 ps / 51.9 ps
+   * - slice layout
+     - the routed slice
+     - 271 cells added, 30 removed, none moved, 364 nets routed again
+
+The Liberty views of the ECO revision are written from its own databases, so
+their clock pin insertion delays may differ from the table above by the few
+picoseconds that the flat check shows; the table's figures are the frozen
+revision's.
 
 Estimates
 ---------
@@ -478,6 +511,5 @@ budgets restated against the clock with the insertion delays above.
 
 The frozen revision's folder was made from the build of the clean run of
 commit fbb4eb4, with the top's views written from its routed top in about five
-seconds a corner. The ECO revision's folder was not made, since its inputs do
-not exist yet. ``make -n handoff-eco`` lists every step from the patched
-sources to the folder.
+seconds a corner. The ECO revision's folder was made by ``make handoff-eco``
+from the ECO layout of commit a839b1c's stage on that build.
