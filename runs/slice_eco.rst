@@ -125,6 +125,16 @@ figures, and SIGNOFF FAIL for the ECO slice on ``mutants`` alone::
 
     FAIL  mutants      1 of 2 items passed, 1711 s
             fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    SIGNOFF FAIL rbe_slice_eco (not signed off): 28 passed; failed: mutants
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rbe_slice: build/signoff/rbe_slice_eco/report.json says FAIL
+    SIGNOFF FAIL rbe_top_eco (not signed off): 29 passed; failed: levels
+
+The ECO top failed ``levels`` alone, because it reads the ECO slice's verdict;
+its own mutant check passed at the release bars. The frozen revision's
+netlist simulations and own checks then passed with the closure run's
+figures (idle power 11.55%, summed drop 2.090%, flat setup +57.9 ps, clock
+insertion 428.8 ps), so the clean rebuild repeated that run's layout.
 
 At a release only the design's own bench counts, and the slice's directed
 runs of the age rule are an extra bench. Four survivors lay in the age rule of
