@@ -62,3 +62,4 @@ slice_signoff_clean_fbb4eb4,2026-12-23,fbb4eb4,rbe_slice,sign-off,237.4,0.0,9.4,
 top_signoff_clean_fbb4eb4,2026-12-23,fbb4eb4,rbe_top,sign-off,60.9,0.0,12.9,0,0,167082,"make signoff from a clean clone: SIGNOFF PASS, 29 checks; drop VDD 1.11% and VSS 1.40% at the south port buffers, port skew 24.2 ps, 191.3 mW, wire 821,208 um; own checks all pass"
 slice_eco_signoff_record,2026-12-23,bae4c4d,rbe_slice,sign-off,67.0,0.0,9.5,0,0,32072,"ECO revision, --record: SIGNOFF PASS, 29 checks; 271 cells added, drop 0.70%, 41.7 mW"
 top_eco_signoff_record,2026-12-23,bae4c4d,rbe_top,sign-off,60.9,0.0,12.9,0,0,167082,"ECO revision, --record: SIGNOFF PASS, 30 checks; drop VDD 1.127% and VSS 1.425%, 194.6 mW; two age-rule mutants survive the top's bench"
+release_1_0,2026-12-24,4a7254b,both,sign-off release,,,,0,0,,"make signoff SIGNOFF_RELEASE=--release from a clean clone: SIGNOFF PASS for rbe_slice, rbe_slice_eco, rbe_top and rbe_top_eco; own checks and hand-off folders pass; 173 min"

@@ -154,6 +154,28 @@ bench,mutants`` with that bench: all 93.3% and control 80.0% by the design's
 own bench alone, all four survivors above caught, the bench figures
 unchanged.
 
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_RELEASE=--release`` on a fresh clone of commit 4a7254b
+with an empty build folder rebuilt both revisions at both levels to GDS, the
+ECO included, and exited 0 after 173 minutes (21:58 to 00:51 on this
+machine, beside release run 1's last hour). Verdicts::
+
+    SIGNOFF PASS rbe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rbe_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rbe_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS rbe_top_eco: 30 passed; not applicable: lock, frozen, antenna, faults
+
+``record`` passed at every level against runs/signoff.csv. ``lock`` is not
+applicable in a clone outside the project's own folder, which has no locked
+limits beside it. The ECO revision's netlist simulations passed (scan shift:
+4 chains in 4,514 shift cycles at the slice, 20 chains in 7,902 at the top;
+four-state), and its own checks gave idle power 10.96%, summed drop 2.125%,
+flat setup +60.8 ps, hold +9.5 ps, clock skew 51.9 ps and insertion 430.8 ps
+at SS; the frozen revision's repeated the closure run's figures. Both
+hand-off folders were written.
+
 Random-pattern search, earlier trials
 -------------------------------------
 
