@@ -1048,6 +1048,53 @@ later, and the counter stays at 111 until then. A drain read therefore waits
 at most ten cycles. Banks ``x`` and ``2 + x`` always serve the same folds and
 drains, so their two arbiters step together.
 
+The wait bound also bounds the interval between two spare writes of one
+stripe, counted from the stripe's first spare write. We derive it for the
+workload run, with ``SOLVE_BYTES`` = 16 and these assumptions:
+
+* ``spare0_ready`` and ``spare1_ready`` are high in every cycle, as the
+  testbench drives them in that run.
+* Two slices share each spare stream (slices 0 and 2, slices 1 and 3).
+* No core reset happens during the drain.
+
+In the slice, a read granted in cycle ``g`` gives its first drain beat in
+``g + 7`` and, with two lost strips, the second in ``g + 9``, with
+``drain_ready`` high. The output register offers a beat at most every second
+cycle (Drain pipeline), so a beat that finds it busy leaves two cycles after
+the beat ahead of it. A slot with one lost strip asks for its next read two
+cycles after a read. With two lost strips it asks four cycles after a read, or
+five when the result queue is still full. Each read is granted at most ten
+cycles after it is asked. Counted from the grant of one read, the next read's
+first beat leaves at most 2 + 10 + 7 cycles later with one lost strip and
+5 + 10 + 7 with two, or two cycles after the beat ahead of it where it waits
+for the output register. The earlier read's last beat leaves at least 7 or 9
+cycles after its grant.
+
+In the top, a drain beat goes through the channel's skid buffer in the spare
+path and the spare-write output register, and is at the spare port two cycles
+after the slice offers it. With the spare ready always high the output
+register never holds a beat back, so the skid buffer's second entry stays
+empty and ``drain_ready`` stays high. When both slices of a stream have a
+beat waiting, the spare path takes them in turn. Each slice offers at most one
+beat every second cycle, so a beat waits at most one cycle for the other
+slice. The look-up of the spare maps holds back only a slot's first beat,
+and the beats queued behind it leave closer together, not further apart.
+
+::
+
+    one lost strip    2 + 10 + 7 - 7        = 12 cycles at the slice
+    two lost strips   5 + 10 + 7 - 9        = 13 cycles at the slice
+    spare port        13 + 1 (shared stream) = 14 cycles
+
+The interval between two spare writes of one stripe is therefore at most 14
+cycles with the rule. Without it there is no bound, and the frozen revision
+reaches 255 cycles in the workload run. An arbiter of slice 0 that never ages,
+or that ages one loss before its partner bank, gives 192 or 20 cycles there,
+and both exceed the bound. Two faults stay within it. A rule that ages a
+loss early in every bank shortens the interval (12 cycles), and an age
+compare inverted in bank 1 of slice 0 gives 14 cycles, which the bound
+allows. The slice's directed runs catch both.
+
 The rule cannot stay inside the arbiter alone. A bank's read row is selected
 by the fold's request, not by its grant, so that no grant reaches the address
 path (Fold pipeline). Without the rule a drain is granted only when no fold
@@ -1086,10 +1133,10 @@ run                 what it checks
 ``stream_drain``    top bench. With the rule the earlier stripes of slice 0
                     are written to spare while the later ones stream in order.
 ``workload``        top bench. Prints the longest interval between two spare
-                    writes of one stripe beside the throughput, and with seed
-                    1 and 128 stripes fails if it exceeds this section's
-                    figure for the revision (13 or 255 cycles): a regression
-                    limit of the recorded run, which catches an arbiter of
+                    writes of one stripe beside the throughput. With seed 1
+                    and 128 stripes it fails if the interval exceeds the
+                    bound of 14 cycles derived above, or, without the rule,
+                    the recorded 255 cycles. This catches an arbiter of
                     slice 0 that never ages or ages a loss early (192 and 20
                     cycles).
 ==================  ==========================================================
@@ -1100,7 +1147,7 @@ beat must come in the cycle that the model gives, with the data that the
 model's P and Q sums give. The directed runs are an extra bench of the sign-off
 configuration, so its coverage and mutant checks run them; at a release only
 the design's own bench counts for mutants, which is why the workload run holds
-its interval to the recorded figure. With the threshold
+its interval to the bound. With the threshold
 one loss early all three fail (``make eco-fault``). The pipeline model
 checks the rule at a limit of one loss, with the read-row select, and its seeded
 faults 6 (select by the request alone) and 7 (no refusal of an aged drain's

@@ -765,14 +765,14 @@ diff -ruN a/tb/rbe_tb.sv b/tb/rbe_tb.sv
      $display("FIGURE rebuild_beats_per_cycle %0.3f", rate);
      $display("FIGURE cycles %0d", last_beat_cycle - first_beat_cycle + 1);
 +    $display("FIGURE spare_wait_longest_cycles %0d", spare_wait_longest);
-+    // The specification records this run's longest spare-write interval for
-+    // each revision (Drain age rule (late change), the figures table). With
-+    // the seed and size of that run the interval may not exceed it. This is a
-+    // regression limit of the recorded run, not a bound that the rule gives:
-+    // an arbiter that ages a loss early or never lengthens it.
-+    if (seed == 1 && stripe_target == 128 && spare_wait_longest > (AGE_RULE ? 13 : 255)) begin
-+      fail($sformatf("longest spare-write interval %0d cycles, over the %0d of the specification's workload run",
-+                     spare_wait_longest, AGE_RULE ? 13 : 255));
++    // With the rule, 14 cycles is the bound that the specification derives
++    // from the rule's wait of ten cycles, the drain and the shared spare
++    // stream, with spare ready always high as here (Drain age rule (late
++    // change)). Without the rule there is no bound, and 255 is the figure
++    // recorded for this seed and size.
++    if (seed == 1 && stripe_target == 128 && spare_wait_longest > (AGE_RULE ? 14 : 255)) begin
++      fail($sformatf("longest spare-write interval %0d cycles, over the %0d allowed in the workload run",
++                     spare_wait_longest, AGE_RULE ? 14 : 255));
 +    end
      end_of_run();
    endtask
