@@ -113,6 +113,11 @@ module rbe_crossbar (
   logic                       gated_clk;
   logic                       activity;
 
+  // stream sleep
+  logic [1:0]                 valid_seen;
+  logic [1:0]                 awake;
+  logic [1:0]                 stream_clk;
+
   // Q coefficient g^i of data position i
   function automatic logic [7:0] generator_power(input logic [3:0] exponent);
     case (exponent)
@@ -147,8 +152,11 @@ module rbe_crossbar (
     .gated_clk   (gated_clk)
   );
 
+  // needed only in the cycle after a beat is accepted
   always_ff @(posedge core_clk) begin
-    slot_busy_last <= slot_busy;
+    if (|ready_reg) begin
+      slot_busy_last <= slot_busy;
+    end
   end
 
   // stream input, skid buffer at the pins
@@ -164,6 +172,29 @@ module rbe_crossbar (
     assign head_stale_now[s] = head_fresh[s] ? !slot_busy_last[head[s][BEAT_BITS-1 -: 6]] : head_stale[s];
     assign skid_stale_now[s] = skid_fresh[s] ? !slot_busy_last[skid[s][BEAT_BITS-1 -: 6]] : skid_stale[s];
 
+    // While no slot is busy and no beat was offered in the cycle before, a
+    // stream drops its ready and stops its data registers. A beat can then
+    // come only from a read issued before a core reset. Its valid is seen
+    // through a register and raises ready again, so that the stream's gate
+    // opens on registered flags alone. The gate is open in every cycle in
+    // which ready is high, so no accepted beat can meet a closed gate.
+    always_ff @(posedge core_clk) begin
+      if (!rst_sync_n) begin
+        valid_seen[s] <= 1'b0;
+      end else begin
+        valid_seen[s] <= rdata_valid[s];
+      end
+    end
+
+    assign awake[s] = valid_seen[s] | (slot_busy != '0);
+
+    rbe_clock_gate u_stream_gate (
+      .clk         (core_clk),
+      .enable      (ready_reg[s] | head_valid[s] | skid_valid[s] | !rst_sync_n),
+      .test_enable (scan_en),
+      .gated_clk   (stream_clk[s])
+    );
+
     always_ff @(posedge core_clk) begin
       if (!rst_sync_n) begin
         head_valid[s] <= 1'b0;
@@ -173,17 +204,17 @@ module rbe_crossbar (
         if (pop[s] || !head_valid[s]) begin
           head_valid[s] <= skid_valid[s] | accept[s];
           skid_valid[s] <= skid_valid[s] & accept[s];
-          ready_reg[s]  <= !(skid_valid[s] & accept[s]);
+          ready_reg[s]  <= awake[s] & !(skid_valid[s] & accept[s]);
         end else begin
           skid_valid[s] <= skid_valid[s] | accept[s];
-          ready_reg[s]  <= !(skid_valid[s] | accept[s]);
+          ready_reg[s]  <= awake[s] & !(skid_valid[s] | accept[s]);
         end
       end
     end
 
     // Data registers load whether or not a beat is offered, so that the
     // input valid reaches the valid flags alone.
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge stream_clk[s]) begin
       if (pop[s] || !head_valid[s]) begin
         head[s]       <= skid_valid[s] ? skid[s] : incoming[s];
         head_fresh[s] <= !skid_valid[s];

@@ -17,16 +17,24 @@ module rbe_row_valid (
 
   logic [511:0] row_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_valid <= '0;
-    end else begin
-      if (fold_set) begin
-        row_valid[{fold_slot, fold_beat}] <= 1'b1;
-      end
+  // Each slot's word loads only when one of its bits changes, so that it
+  // gets a clock gate of its own and holds still between its folds.
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic        set_here;
+    logic        clear_here;
+    logic [31:0] set_mask;
+    logic [31:0] clear_mask;
 
-      if (drain_clear) begin
-        row_valid[{drain_slot, drain_beat}] <= 1'b0;
+    assign set_here   = fold_set & (fold_slot == 4'(slot));
+    assign clear_here = drain_clear & (drain_slot == 4'(slot));
+    assign set_mask   = set_here ? (32'd1 << fold_beat) : '0;
+    assign clear_mask = clear_here ? (32'd1 << drain_beat) : '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_valid[32*slot +: 32] <= '0;
+      end else if (set_here || clear_here) begin
+        row_valid[32*slot +: 32] <= (row_valid[32*slot +: 32] | set_mask) & ~clear_mask;
       end
     end
   end

@@ -94,6 +94,7 @@ module rbe_slice #(
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .port_enable  (rst_port_n),
+    .capture      (wake_held),
     .beat_valid   (beat_valid),
     .beat_cmd     (beat_cmd),
     .beat_slot    (beat_slot),
@@ -326,6 +327,9 @@ module rbe_slice #(
   assign scan_out = '0;
 
   // checks
+  beat_after_wake: assert property (@(posedge core_clk) disable iff (rst_sync_n !== 1'b1)
+    !(beat_valid && rst_port_n && !wake_held));
+
   drain_apart_from_fold_write: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !(drain_go && (drain_request & bank_write) != '0));
 

@@ -1,8 +1,7 @@
-// Slot states, the solve command queue, slot-done reports and the enable of
-// the slice's clock gate. A slot is busy from its first fold or its command
-// until its done report has been accepted. Commands wait in arrival order for
-// the drain, and a slot whose last drain beat has been accepted is reported on
-// the done channel.
+// The solve command queue, slot-done reports and the enable of the slice's
+// clock gate. Commands wait in arrival order for the drain, and a slot whose
+// last drain beat has been accepted is reported on the done channel. A slot
+// is solving from its command until its done report has been accepted.
 module rbe_slice_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -152,26 +151,18 @@ module rbe_slice_ctrl (
   );
 
   // slot states
-  logic [15:0] slot_busy;
   logic [15:0] slot_solving;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_busy    <= '0;
       slot_solving <= '0;
       pending_done <= '0;
     end else begin
       if (done_taken) begin
-        slot_busy[done_slot]    <= 1'b0;
         slot_solving[done_slot] <= 1'b0;
       end
 
-      if (fold_valid) begin
-        slot_busy[fold_slot] <= 1'b1;
-      end
-
       if (staged) begin
-        slot_busy[staged_slot]    <= 1'b1;
         slot_solving[staged_slot] <= 1'b1;
       end
 
@@ -186,9 +177,11 @@ module rbe_slice_ctrl (
   end
 
   // The gate is open during reset so that every register sees it, and while
-  // anything behind the gate holds work or a transfer.
+  // anything behind the gate holds work or a transfer. A slot that only waits
+  // for its next beat keeps nothing open, since each beat opens the gate
+  // through wake.
   assign gate_enable = !rst_n | wake | input_busy | fold_busy | drain_busy | staged | (count != 5'd0)
-                     | (slot_busy != '0) | (pending_done != '0) | done_busy;
+                     | (pending_done != '0) | done_busy;
 
   no_fold_after_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(fold_valid && slot_solving[fold_slot]));

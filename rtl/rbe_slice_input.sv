@@ -7,6 +7,7 @@ module rbe_slice_input (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_enable,
+  input  logic         capture,
 
   // pins
   input  logic         beat_valid,
@@ -60,14 +61,18 @@ module rbe_slice_input (
     end
   end
 
+  // A beat comes only in a cycle after wake, so the fields load only then
+  // and their gate opens on a registered enable.
   always_ff @(posedge clk) begin
-    pin_cmd    <= beat_cmd;
-    pin_slot   <= beat_slot;
-    pin_num    <= beat_num;
-    pin_coef   <= beat_coef;
-    pin_fold_p <= beat_fold_p;
-    pin_fold_q <= beat_fold_q;
-    pin_data   <= beat_data;
+    if (capture) begin
+      pin_cmd    <= beat_cmd;
+      pin_slot   <= beat_slot;
+      pin_num    <= beat_num;
+      pin_coef   <= beat_coef;
+      pin_fold_p <= beat_fold_p;
+      pin_fold_q <= beat_fold_q;
+      pin_data   <= beat_data;
+    end
   end
 
   // data storage
