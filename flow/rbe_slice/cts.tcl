@@ -141,7 +141,7 @@ global_connect
 detailed_placement
 
 # Each SRAM buffer moves up or down its chain of feeds until the SRAM's clock
-# arrives within a few ps of the registers' mean. Estimates from placement
+# arrives within a few ps of its aim ahead of the registers' mean. Estimates from placement
 # priced the long nets to the die's edges 25 to 40 ps later than the routed
 # wires do, which left the SRAMs early, so the arrivals are taken on global
 # routes.
@@ -177,7 +177,7 @@ for {set round 0} {$round <= 4} {incr round} {
   set moved 0
   foreach {inst buffer feeds} $macro_buffers {
     set pin [get_pins [string map {\\ {}} [$inst getName]]/clk]
-    set gap [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set gap [expr {[get_property $pin arrival_max_rise] - $mean + $macro_clock_early}]
     set tried($inst,$position($inst)) $gap
     set step [expr {$gap > $macro_clock_late ? 1 : $gap < -$macro_clock_late ? -1 : 0}]
     set next [expr {$position($inst) + $step}]

@@ -105,7 +105,17 @@ while {$merged} {
       }
       set union [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
       if {[taps_inside $block {*}$union] > 0} {
-        error "place: the rooms at [lindex $rooms $first] and [lindex $rooms $second] leave rows without a tap"
+        # Where one room would cover taps, the second room moves off the
+        # first's rows, up or down as it stands, so no row lies between.
+        set shift [expr {$by1 + $by2 > $ay1 + $ay2 ? $ay2 - $by1 : $ay1 - $by2}]
+        set moved [list $bx1 [expr {$by1 + $shift}] $bx2 [expr {$by2 + $shift}]]
+        if {[taps_inside $block {*}$moved] > 0} {
+          error "place: the rooms at [lindex $rooms $first] and [lindex $rooms $second] leave rows without a tap"
+        }
+        set rooms [lreplace $rooms $second $second $moved]
+        set merged 1
+        puts [format "place: room at %.1f %.1f moved %.1f um off the rows of the room beside it" $bx1 $by1 $shift]
+        continue
       }
       set rooms [lreplace [lreplace $rooms $second $second] $first $first $union]
       set merged 1

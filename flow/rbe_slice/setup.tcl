@@ -85,6 +85,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_late 20
+# The SRAMs' data pins ask for about 50 ps of hold, and the write data comes
+# from registers at the mean, so the SRAMs aim this far ahead of it.
+set macro_clock_early 15
 
 # Margins kept in hand from the tree on. Flat timing at the top reads hold
 # inside a block a few ps worse than the block alone.
