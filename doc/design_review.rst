@@ -9,7 +9,9 @@ specification (or the reason for none) and the test or run that covers it.
 DR16 to DR20 come from a later reading of the architecture, DR21 from the
 top's first whole sign-off run, and DR22 and DR23 from a review of the slice's
 rearranged banks (P banks west, Q banks east), given only the requirements and
-the changed floorplan. DR24 was found when the late change was written.
+the changed floorplan. DR24 was found when the late change was written. DR25 to
+DR32 come from a review of the clock gating changes toward release 1.1, given
+only the requirements and the changed plan.
 
 Bench runs are named by their ``+test`` argument. The Murphi models are
 described in the model checking document, and their results stand in the runs
@@ -314,6 +316,100 @@ Later reading
        runs), the patched pipeline model (seeded faults 6 and 7)
      - passes on the ECO revision's RTL
 
+
+Review of the clock gating changes
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+     - status
+   * - DR25
+     - The slice gate no longer stays open while a slot is busy. Any state
+       behind it that must move between two beats of a stripe, with no term
+       of its own in the enable, would stop until the next beat.
+     - serious
+     - Every stage that moves on its own has a term: F2 and F3 valid and the
+       fold terms' busy (F4 write-back), the FIFO, the credit pulse, the
+       staged command, the command queue, the drain, pending and held done
+       reports. ``slot_busy`` fed nothing else.
+     - every top bench run, whose stripes leave gaps of many cycles between
+       beats; the netlist runs of sign-off's gatesim on the changed design
+     - bench passes; netlist runs not yet, since the changed design has no
+       whole sign-off run
+   * - DR26
+     - A beat without ``wake`` in the cycle before is now lost even in the
+       middle of a stripe, and its fields are not captured.
+     - serious
+     - The top raises ``wake`` before every beat (Clock gates). The slice
+       asserts it at its own pins on the free clock.
+     - ``beat_after_wake`` in ``rbe_slice`` and the crossbar's assertion
+       that ``beat_valid`` follows ``wake``, in every bench run
+     - passes
+   * - DR27
+     - The row-valid words' gates take their enables from the fold and drain
+       logic, not from registers alone.
+     - minor
+     - The enables are internal to the slice and follow no port, so the
+       gate's clock arrives with a whole cycle less the tree ahead of it.
+       The gating check is timed like any other path.
+     - setup on the routed slice of trial 1 (+238 ps on global routes);
+       sign-off's slack on the changed design
+     - sign-off not yet
+   * - DR28
+     - A read-data beat offered while its stream sleeps is accepted two
+       cycles later. If a descriptor makes its slot busy in those two
+       cycles, a beat of a read issued before a core reset is taken as live,
+       where it would have been dropped.
+     - minor
+     - The interface judges a beat by its slot in the cycle of acceptance,
+       which stays so. A stream sleeps only while no slot is busy, and the
+       window is the two cycles after such an offer. The interface now says
+       that acceptance may wait up to two cycles while no slot is busy.
+     - the bench's core reset runs with beats of earlier reads in flight
+     - passes; no directed case for the two-cycle window, since the
+       testbench is locked
+   * - DR29
+     - Registers that no longer load in every cycle (the pin fields, the
+       crossbar's copy of the slot-busy bits) stay unknown after power-on.
+     - minor
+     - Each is read only after a load: the pin fields with ``pin_valid``,
+       the slot-busy copy in the cycle after an accepted beat.
+     - the four-state netlist run (``make four-state``) on the changed
+       design
+     - not yet
+   * - DR30
+     - The new gates, inferred and explicit, must pass the clock in scan
+       shift, or their flip-flops would not shift.
+     - serious
+     - ``u_stream_gate`` takes ``scan_en`` as its test enable, and the flow
+       ties every inferred gate's test enable to ``scan_en``.
+     - ``make scan-shift`` through every chain of the changed design
+     - not yet
+   * - DR31
+     - The port registers behind their new gates change their clock
+       arrival, and with it the hold buffers on the port paths.
+     - minor
+     - Counted by endpoint in the runs record "Power recovery toward release
+       1.1". The SRAMs now aim ahead of the registers' mean. The pin
+       registers' buffers stay higher than in release 1.0.
+     - the routed slice's hold buffers by endpoint (4,094 against 3,450);
+       sign-off's port budgets on the changed design
+     - open
+   * - DR32
+     - The top alone idles at 16% of its full load, so the idle figure
+       depends on whether the limit is per level or for the engine.
+     - note
+     - The specification's limit is on the engine's standard-cell power
+       (Idle power). The engine idles at 2.42 mW, 6.2% of its 39.18 mW.
+     - sign-off's power check on both levels' idle runs
+     - measured on trial 1; the project's check not yet changed
 
 Mutants that the bench cannot see
 ---------------------------------

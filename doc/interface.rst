@@ -248,7 +248,9 @@ arrive in any order, on either stream, and beats of different strips may
 interleave. A beat whose tag names a slot that is not busy in the cycle in
 which the port accepts it is dropped and counted in ``DROPPED``, even if the
 slot is admitted again before the beat would have reached its slice. This
-happens only to beats of reads issued before a core reset.
+happens only to beats of reads issued before a core reset. While no slot is
+busy, ``rdataN_ready`` stays low until a beat is offered, and the beat is
+taken two cycles after it is first offered.
 
 Spare writes
 ~~~~~~~~~~~~

@@ -347,9 +347,13 @@ reset is asserted, to let gated registers see the synchronous reset (DR6).
 ==================  =====  =============================================
 gate                count  open while
 ==================  =====  =============================================
-slice               4      reset, a slot busy, the FIFO not empty, an
-                           output register holding an untaken transfer
-                           or a credit pulse, ``wake`` registered
+slice               4      reset, a fold in F2 to F4, the FIFO not empty,
+                           a command staged or queued, the drain, a done
+                           report pending or held, a credit pulse, ``wake``
+                           registered
+slice pin fields    4      ``wake`` registered
+read-data stream    2      reset, the stream's ready high, or a beat in its
+                           skid buffer
 mapper group        1      reset, a descriptor being mapped or its reads
                            being issued
 crossbar group      1      reset, a beat in a read-data skid buffer or
@@ -369,18 +373,28 @@ raises the slice's ``wake`` input in the cycle before each cycle in which
 whose output opens the gate for the edge that captures the beat. The credit
 register is included in the enable, because a credit pulse that is set as the
 FIFO empties must still be cleared at the next edge. An idle engine then clocks
-only the register port, the CSRs, the synchronizers, the wake logic, the
-read-data skid buffers and the gates' own enables.
+only the register port, the CSRs, the synchronizers, the wake logic and the
+gates' own enables.
 
 A gate's enable must arrive before the gate's own clock, which comes earlier
 than its registers' clock by the tree below the gate, about 200 ps at SS for
 the crossbar's registers along the spine. No enable therefore follows a port's
 valid or ready in the same cycle. The read-data skid buffers at the south pins
-(1,084 flip-flops) run on the free clock, and the crossbar's gate opens on
-their registered valid flags. A beat offered while the crossbar is idle is
-taken into the skid buffer, and its valid flag opens the gate for the next
-edge, as before. The read issue's request registers, whose load follows
-``rdreq_ready``, keep a hold multiplexer and get no gate of their own (DR21).
+(1,084 flip-flops) have a gate for each stream, which opens on the stream's
+registered ready and valid flags, never on ``rdata*_valid``. While no slot is
+busy and no beat was offered in the cycle before, a stream holds its ready
+low, so its gate and its branch of the tree stop. A beat offered then can only
+come from a read issued before a core reset. Its valid is registered, ready
+rises in the next cycle and the beat is taken in the cycle after. The gate is
+open in every cycle in which ready is high, so no accepted beat meets a
+closed gate. The crossbar's gate opens on the registered valid flags. The read
+issue's request registers, whose load follows ``rdreq_ready``, keep a hold
+multiplexer and get no gate of their own (DR21).
+
+The slice's gate opens only for work: a slot that waits for its next beat
+keeps nothing open, since each beat opens the gate through ``wake`` (DR25).
+The row-valid bits are one 32-bit word for each slot, and a word is clocked
+only when a fold sets or the drain clears one of its bits.
 
 Resets
 ------
@@ -937,13 +951,25 @@ synthesized counts above).
 
 With the first gating plan the tracker table (about 3,700), the slice pin
 registers (about 2,200) and the descriptor queue stayed ungated, about 21% of
-all flip-flops, which put idle at 16 to 19% of full load (DR10). With the gates
-above, an idle engine clocks only about 300 flip-flops in the register port,
-the CSRs, the synchronizers and the wake logic, and the 1,084 flip-flops of the
-read-data skid buffers, about 3% of the total, and the trunk of the clock tree
-up to the 16 gates. Idle power is then mostly leakage,
-which the gates do not change. The idle run's power against the workload's
-gives the figure.
+all flip-flops, which put idle at 16 to 19% of full load (DR10).
+
+Idle power is clock power, not leakage. Standard-cell leakage is under 1.5%
+of either level's power at TT (runs record "Power recovery toward release
+1.1"). Release 1.0 took 5.13 mW idle, 11.55% of its 44.4 mW, of which 1.62 mW
+went to the read-data skid buffers, 1.03 mW to the top's trunk and 0.54 mW to
+the 57 gates on it. Full load spent 1.75 mW in each slice's tree below its
+gate, which was open in 65% of the cycles while a slice takes a beat in 25%
+of them.
+
+Release 1.1 aims at 90% of release 1.0's full load, 0.9 x 44.4 = 40.0 mW for
+the engine, and at half of its idle power, 2.5 mW. With the gates above, an
+idle engine clocks the top's trunk, the slices' trunks and about 300
+flip-flops of the register port, the CSRs, the synchronizers, the wake logic
+and the status counters. The trunk's 92 buffers (0.84 mW), those flip-flops
+(0.58 mW) and the slices' trunks and leakage (4 x 0.125 mW) give about 2.4 mW.
+At full load the slice gate opens only for work, in about 37% of the cycles,
+which takes about 1.1 mW from each slice. The idle run's power against the
+workload's gives the figure.
 
 Both powers are taken at TT on the final netlists with extracted parasitics.
 Full load is the workload run as a whole. Idle is the idle run between its
