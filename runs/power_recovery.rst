@@ -97,7 +97,7 @@ were closed, so the 338 gates below them did not toggle.
 Trial 1: gates opened by the work itself
 ----------------------------------------
 
-The RTL changed in four places (design review DR27 to DR32):
+The RTL changed in four places (design review DR25 to DR32):
 
 * the slice gate no longer stays open for a busy slot that waits for its
   next beat, and ``slot_busy``, which fed only that term, is gone;

@@ -63,3 +63,6 @@ top_signoff_clean_fbb4eb4,2026-12-23,fbb4eb4,rbe_top,sign-off,60.9,0.0,12.9,0,0,
 slice_eco_signoff_record,2026-12-23,bae4c4d,rbe_slice,sign-off,67.0,0.0,9.5,0,0,32072,"ECO revision, --record: SIGNOFF PASS, 29 checks; 271 cells added, drop 0.70%, 41.7 mW"
 top_eco_signoff_record,2026-12-23,bae4c4d,rbe_top,sign-off,60.9,0.0,12.9,0,0,167082,"ECO revision, --record: SIGNOFF PASS, 30 checks; drop VDD 1.127% and VSS 1.425%, 194.6 mW; two age-rule mutants survive the top's bench"
 release_1_0,2026-12-24,4a7254b,both,sign-off release,,,,0,0,,"make signoff SIGNOFF_RELEASE=--release from a clean clone: SIGNOFF PASS for rbe_slice, rbe_slice_eco, rbe_top and rbe_top_eco; own checks and hand-off folders pass; 173 min"
+power_release_1_0,2026-12-24,a507fed,both,sign-off power,,,,,,,"release 1.0 rebuilt: standard cells slice 7.916 mW full and 0.126 idle, top 12.725 and 4.622; engine 44.39 and 5.13 mW; slice gate open in 65% of cycles"
+power_trial_1,2026-12-24,2bc3ecf-trial,both,sign-off power,,,,,,,"gates open for work only, row-valid words, pin fields on wake, skid streams asleep while no slot busy: slice 6.800 and 0.125 mW, top 11.979 and 1.924; engine 39.18 and 2.42 mW; bench 1.757 beats per cycle"
+slice_route_sram_early,2026-12-24,195faf7,rbe_slice,routing,238.2,0.0,12.2,0,0,32072,"SRAM clocks aimed 15 ps ahead of the registers' mean: 4,094 hold buffers (4,632 before, 3,450 in release 1.0), write data 918"
