@@ -318,7 +318,24 @@ proc distance {inst x y} {
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
-# The pin on a flop's scan output net that leads on to the next flop of its chain
+# Whether a buffer or inverter drives nothing but the way to a scan input
+proc scan_only {inst} {
+  foreach iterm [[[eco_signal_output $inst] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[eco_kind [[$load getMaster] getName]] ni {buffer inverter} || ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The pin on a flop's scan output net that leads on to the next flop of its
+# chain. Repair may have put a buffer on that net that also drives logic; the
+# next flop's scan input is then taken off the buffer instead, so that the
+# logic keeps its driver.
 proc scan_link {flop} {
   set net [[$flop findITerm QN] getNet]
   foreach iterm [$net getITerms] {
@@ -329,9 +346,18 @@ proc scan_link {flop} {
       return $iterm
     }
     set inst [$iterm getInst]
-    if {[eco_kind [[$inst getMaster] getName]] in {buffer inverter} && [scan_next_flop [[eco_signal_output $inst] getNet]] ne ""} {
+    if {[eco_kind [[$inst getMaster] getName]] ni {buffer inverter}} {
+      continue
+    }
+    set next [scan_next_flop [[eco_signal_output $inst] getNet]]
+    if {$next eq ""} {
+      continue
+    }
+    if {[scan_only $inst]} {
       return $iterm
     }
+    puts "eco: scan path behind [$flop getName] shares [$inst getName] with logic, so [$next getName]/SI is moved alone"
+    return [$next findITerm SI]
   }
   return NULL
 }
@@ -594,6 +620,14 @@ puts "eco: cells added [dict get $counts added], removed [dict get $counts remov
 # written first.
 flow_save $stage
 write_verilog $build/$stage.v
+
+# Scan stitching and repair come after the proof of the edit, so the routed
+# slice is proved equal to the patched netlist again.
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $build/$stage.routed.v
+if {[catch {exec {*}$patch_command check --old $build/$stage.routed.v --new $netlist {*}$patch_libs \
+      --held scan_en=0 --ignore scan_out* >@ stdout 2>@ stderr} message]} {
+  error "eco: the routed slice differs from the patched netlist: $message"
+}
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/$stage.spef
