@@ -54,32 +54,48 @@ check-vt:
 	cat $(CHECKS)/vt/slice.log $(CHECKS)/vt/top.log | tee $(CHECKS)/vt.verdict; \
 	exit $$status
 
-# Idle power. The command's power check runs on the final netlists of both
-# levels, with the workload and with the idle run over its idle window. Its
-# own exit status is not used, because the comparison reads each report and
-# fails on any power check that did not pass.
+# Engine power at full load and idle against the specification's targets,
+# beside release 1.0's figures of both revisions. Full load is read from the
+# level's whole sign-off run (its power check runs the workload); the idle
+# runs of both levels run side by side with --only power over the idle
+# window. The comparison reads each report and fails on any power check that
+# did not pass, so the runs' own exit status is not used. Each target is
+# first seen to fail on reports built to miss it alone, and a set within
+# every target to pass.
 POWER_RUNS = $(CHECKS)/power
-POWER_SLICE ?= signoff/rbe_slice.toml
 POWER_SLICE_IDLE ?= checks/rbe_slice_idle.toml
-POWER_TOP ?= signoff/rbe_top.toml
 POWER_TOP_IDLE ?= checks/rbe_top_idle.toml
+POWER_REVISION ?= frozen
+POWER_OTHER ?= $(BUILD)/checks_eco/power_engine.txt
+POWER_BASELINE = checks/power_release_1_0.txt
+POWER_CASES = $(CHECK_CASES)/power
+
+# $(1) case name, $(2) slice full, $(3) slice idle, $(4) top full, $(5) top idle
+power_case = tclsh checks/engine_power.tcl engine_power frozen $(POWER_BASELINE) \
+  $(foreach run,$(2) $(3) $(4) $(5),$(POWER_CASES)/$(run).json) \
+  $(POWER_RUNS)/case_$(1).txt /nonexistent $(POWER_RUNS)/case_$(1).rpt > $(POWER_RUNS)/case_$(1).log
 
 check-power:
-	mkdir -p $(POWER_RUNS)
-	if tclsh checks/idle_power.tcl idle_power $(CHECK_CASES)/power_full.json $(CHECK_CASES)/power_idle_high.json \
-	  $(CHECK_CASES)/power_full.json $(CHECK_CASES)/power_idle_high.json $(POWER_RUNS)/idle_high.rpt > $(POWER_RUNS)/idle_high.log; then \
-	  echo "check-power passed an idle power of 20%"; exit 1; fi
-	grep -E '^CHECK \S+ FAIL [0-9.]+%' $(POWER_RUNS)/idle_high.log
-	if tclsh checks/idle_power.tcl idle_power $(CHECK_CASES)/power_full.json $(CHECK_CASES)/power_idle_unannotated.json \
-	  $(CHECK_CASES)/power_full.json $(CHECK_CASES)/power_idle_high.json $(POWER_RUNS)/unannotated.rpt > $(POWER_RUNS)/unannotated.log; then \
+	rm -rf $(POWER_RUNS) $(CHECKS)/power_engine.txt && mkdir -p $(POWER_RUNS)
+	$(call power_case,within,slice_full,slice_idle,top_full,top_idle) || { cat $(POWER_RUNS)/case_within.log; echo "check-power failed reports within every target"; exit 1; }
+	if $(call power_case,full_high,slice_full,slice_idle,top_full_high,top_idle); then \
+	  echo "check-power passed an engine of 42 mW at full load"; exit 1; fi
+	grep -E '^CHECK engine_power_full FAIL 42.00mW 39.95mW' $(POWER_RUNS)/case_full_high.log
+	if $(call power_case,idle_high,slice_full,slice_idle,top_full,top_idle_high); then \
+	  echo "check-power passed an idle engine of 3 mW"; exit 1; fi
+	grep -E '^CHECK engine_power_idle FAIL 3.00mW 2.50mW' $(POWER_RUNS)/case_idle_high.log
+	if $(call power_case,ratio,slice_full_low,slice_idle,top_full_low,top_idle); then \
+	  echo "check-power passed an idle power of 50% of full load"; exit 1; fi
+	grep -E '^CHECK engine_power_ratio FAIL 50.00% 15.00%' $(POWER_RUNS)/case_ratio.log
+	if $(call power_case,unannotated,slice_full,slice_idle,top_full,top_idle_unannotated); then \
 	  echo "check-power read a power check that failed"; exit 1; fi
-	grep -E '^CHECK \S+ FAIL .*did not pass' $(POWER_RUNS)/unannotated.log
-	signoff run $(POWER_SLICE) -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/slice_full > $(POWER_RUNS)/slice_full.log 2>&1 || true
-	signoff run $(POWER_SLICE_IDLE) -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/slice_idle > $(POWER_RUNS)/slice_idle.log 2>&1 || true
-	signoff run $(POWER_TOP) -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/top_full > $(POWER_RUNS)/top_full.log 2>&1 || true
-	signoff run $(POWER_TOP_IDLE) -D power_run=test=idle -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/top_idle > $(POWER_RUNS)/top_idle.log 2>&1 || true
-	tclsh checks/idle_power.tcl idle_power $(foreach run,slice_full slice_idle top_full top_idle,$(POWER_RUNS)/$(run)/report.json) \
-	  $(CHECKS)/idle_power.rpt | tee $(CHECKS)/power.verdict; exit $${PIPESTATUS[0]}
+	grep -E '^CHECK \S+ FAIL .*did not pass' $(POWER_RUNS)/case_unannotated.log
+	signoff run $(POWER_SLICE_IDLE) -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/slice_idle > $(POWER_RUNS)/slice_idle.log 2>&1 & \
+	signoff run $(POWER_TOP_IDLE) -D power_run=test=idle -j $(CHECK_THREADS) --only power --out $(POWER_RUNS)/top_idle > $(POWER_RUNS)/top_idle.log 2>&1 & \
+	wait
+	tclsh checks/engine_power.tcl engine_power $(POWER_REVISION) $(POWER_BASELINE) \
+	  $(SLICE_RUN)/report.json $(POWER_RUNS)/slice_idle/report.json $(TOP_RUN)/report.json $(POWER_RUNS)/top_idle/report.json \
+	  $(CHECKS)/power_engine.txt $(POWER_OTHER) $(CHECKS)/engine_power.rpt | tee $(CHECKS)/power.verdict; exit $${PIPESTATUS[0]}
 
 # IR drop of both levels together
 check-ir:

@@ -969,7 +969,8 @@ and the status counters. The trunk's 92 buffers (0.84 mW), those flip-flops
 (0.58 mW) and the slices' trunks and leakage (4 x 0.125 mW) give about 2.4 mW.
 At full load the slice gate opens only for work, in about 37% of the cycles,
 which takes about 1.1 mW from each slice. The idle run's power against the
-workload's gives the figure.
+workload's gives the figure. The ECO revision took 46.8 mW at full load and
+5.13 mW idle in release 1.0, so it aims at 42.1 mW and the same 2.5 mW.
 
 Both powers are taken at TT on the final netlists with extracted parasitics.
 Full load is the workload run as a whole. Idle is the idle run between its

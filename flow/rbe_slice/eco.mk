@@ -180,8 +180,8 @@ eco-layout: eco eco-gds eco-views eco-top-gds eco-top-views
 ECO_GATE_VARS = GATE=$(BUILD)/gate_eco GATE_SLICE_NETLIST=$(ECO)/6_eco.v GATE_SLICE_CHAIN_REPORT=$(ECO)/logs/6_eco.log
 ECO_CHECK_VARS = CHECKS=$(BUILD)/checks_eco SLICE_FINAL_DEF=$(ECO)/6_eco.def CHECK_SLICE_LEF=$(ECO_VIEWS)/rbe_slice.lef \
   SLICE_RUN=$(BUILD)/signoff/rbe_slice_eco TOP_RUN=$(BUILD)/signoff/rbe_top_eco \
-  POWER_SLICE=signoff/rbe_slice_eco.toml POWER_SLICE_IDLE=checks/rbe_slice_eco_idle.toml \
-  POWER_TOP=signoff/rbe_top_eco.toml POWER_TOP_IDLE=checks/rbe_top_eco_idle.toml
+  POWER_SLICE_IDLE=checks/rbe_slice_eco_idle.toml POWER_TOP_IDLE=checks/rbe_top_eco_idle.toml \
+  POWER_REVISION=eco POWER_OTHER=$(BUILD)/checks/power_engine.txt
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift $(ECO_GATE_VARS)
