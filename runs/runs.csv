@@ -66,3 +66,8 @@ release_1_0,2026-12-24,4a7254b,both,sign-off release,,,,0,0,,"make signoff SIGNO
 power_release_1_0,2026-12-24,a507fed,both,sign-off power,,,,,,,"release 1.0 rebuilt: standard cells slice 7.916 mW full and 0.126 idle, top 12.725 and 4.622; engine 44.39 and 5.13 mW; slice gate open in 65% of cycles"
 power_trial_1,2026-12-24,2bc3ecf-trial,both,sign-off power,,,,,,,"gates open for work only, row-valid words, pin fields on wake, skid streams asleep while no slot busy: slice 6.800 and 0.125 mW, top 11.979 and 1.924; engine 39.18 and 2.42 mW; bench 1.757 beats per cycle"
 slice_route_sram_early,2026-12-24,195faf7,rbe_slice,routing,238.2,0.0,12.2,0,0,32072,"SRAM clocks aimed 15 ps ahead of the registers' mean: 4,094 hold buffers (4,632 before, 3,450 in release 1.0), write data 918"
+power_release_1_0_eco,2026-12-24,a507fed,both,sign-off power,,,,,,,"ECO revision of release 1.0 rebuilt (271 cells, setup +51.1 ps as recorded): standard cells slice 8.527 mW full and 0.127 idle, top 12.709 and 4.622; engine 46.82 and 5.13 mW; the top's runs read the slice's power from a run of its power check alone"
+top_drop_alone_cf22bbb,2026-12-24,cf22bbb,rbe_top,sign-off ir,,,,,,,"drop check alone on a rebuilt cf22bbb with no slice run in the build folder: VSS 1.004%, VDD 0.840% at the spare map; solver given 27.95 mW, each slice 0 W"
+top_drop_alone_a507fed,2026-12-24,a507fed,rbe_top,sign-off ir,,,,,,,"drop check alone with both levels' whole runs in place: VSS 1.403%, VDD 1.108% at the port buffers, equal to the whole run; solver given 191.28 mW"
+eco_release_1_1_first,2026-12-24,367a95d,rbe_slice_eco,eco,81.4,0.0,12.2,,0,,"240 cells added; sign-off failed equiv, rtl and gatesim: the scan stitch moved a repair buffer that also drives bank 3's read logic onto a new flop"
+eco_release_1_1_fixed,2026-12-24,8d2bfd5,rbe_slice_eco,eco,79.0,0.0,12.2,,0,,"scan stitch moves the next flop's scan input alone where the buffer drives logic; routed slice proved equal to the patched netlist (0 of 10,836 differ); 241 cells added"

@@ -176,6 +176,41 @@ flat setup +60.8 ps, hold +9.5 ps, clock skew 51.9 ps and insertion 430.8 ps
 at SS; the frozen revision's repeated the closure run's figures. Both
 hand-off folders were written.
 
+ECO on the release 1.1 slice
+----------------------------
+
+The first ``make signoff`` of release 1.1 (clone of commit 367a95d) ran the
+ECO stage on the new routed slice: 240 cells added, none moved, setup +81.4
+ps on extracted wires, the edited slice proved equal to the patched netlist
+and the frozen layout check passed. Sign-off of the ECO slice then failed
+equivalence and the netlist runs::
+
+  FAIL  equiv        4 of 6 items passed
+        fail registers: 1 of 8873 registers' next states differ from the synthesised netlist: g_bank[3].u_bank.read_pending
+        fail macros: 2 of 1112 macro inputs differ from the synthesised netlist: g_bank[3].u_bank.g_macro[1].u_sram.u_macro/ce_in, ...
+  FAIL  gatesim      12 of 22 items passed
+        fail final/test=workload,seed=1: ... spare data of stripe 30778c76 position 15 beat 2: ...
+
+The stage's proof ran on the netlist as edited, before the new flops were
+stitched into the scan chains. Each new flop goes into a chain behind a
+flop on the nearest leaf of its clock, and the stitch took the next flop's
+scan path off the previous flop's output net. On this slice that path ran
+through ``load_slew1998``, a buffer that repair had put on the output of
+``g_bank[3].u_bank.macro_enable`` and that also drives the bank's read
+logic. The stitch moved the buffer's input to the new flop
+``g_bank[3].u_arbiter.loss_flag``, so the read logic followed the new flop.
+In release 1.0's slice every link was a plain scan input, so the fault did
+not show.
+
+The stitch now moves a buffer only where it serves the scan path alone, and
+otherwise moves the next flop's scan input by itself (the log names each
+case). The stage also proves the routed slice, after stitching and repair,
+equal to the patched netlist. That proof fails on the routed slice of the
+failed run (3 of 10,836 endpoints differ: bank 3's two macro enables and
+``read_pending``) and passes on the new one (0 differ). The new ECO layout
+has 241 cells added, none moved, setup +79.0 ps and hold +12.2 ps in the
+flow.
+
 Random-pattern search, earlier trials
 -------------------------------------
 

@@ -568,3 +568,45 @@ reaches a bump only through the straps below the row. What would widen the
 margin, untried: straps of both rails closer to the south edge, the south
 port buffers spread along the edge instead of gathered at the spine, or a
 bump row nearer the edge.
+
+The drop check alone and in the whole run
+-----------------------------------------
+
+The difference was traced on two rebuilt checkouts, each with ``make gds
+views top-gds`` and ``signoff run signoff/rbe_top.toml --only ir`` (which
+also runs the activity and power steps that the drop check reads). Both gave
+the same routed DEFs at both levels, byte for byte.
+
+.. list-table:: VSS drop of one layout (release 1.0's top)
+   :header-rows: 1
+
+   * - run
+     - slice runs in the build folder
+     - instance power given to the solver
+     - VDD
+     - VSS
+   * - cf22bbb, drop check alone
+     - none
+     - 27.95 mW, each slice 0 W
+     - 0.840% at the spare map
+     - 1.004% at the spare map
+   * - a507fed, drop check alone
+     - both levels' whole runs
+     - 191.28 mW, each slice 40.83 mW
+     - 1.108% at ``port_buffer9086``
+     - 1.403% at ``port_buffer9072``
+   * - a507fed, whole run
+     - both levels' whole runs
+     - 191.28 mW, each slice 40.83 mW
+     - 1.108% at ``port_buffer9086``
+     - 1.403% at ``port_buffer9072``
+
+The solver's inputs differ only in the four slices' power. The top counts each
+slice with the power of the slice's own sign-off run, read from
+``build/signoff/rbe_slice``. The clone in which the check first ran alone had
+no slice run there, so each slice entered at 0 W, and the check passed with
+no note that it had left them out. The same 40,686 instances, 1,350 VSS feed
+points and layer resistances went into all three runs. In a whole run the
+levels check fails when the slice's run is missing, so a signed-off figure
+always counts the slices. The top's drop is the whole run's, 1.40% on VSS, and
+a run of the drop check alone only counts where the slice's run is in place.
