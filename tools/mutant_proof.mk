@@ -28,7 +28,7 @@ MUTANT_DIFFERS = rbe_slice_input.busy rbe_drain.valid_stage4
 
 # Mutants of the slice's clock gate enable. The macros sit behind that gate, so these cases
 # compare each macro through its proof view, which counts an edge only while ce_in is high.
-MUTANT_GATED = rbe_slice.fold_busy rbe_slice_ctrl.slot_busy_bit9 rbe_slice_ctrl.done_taken rbe_slice_input.busy
+MUTANT_GATED = rbe_slice.fold_busy rbe_slice_input.busy
 
 mutant_module = $(firstword $(subst ., ,$(1)))
 mutant_kind = $(if $(filter $(1),$(MUTANT_GATED)),view,box)
