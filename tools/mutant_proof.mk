@@ -1,6 +1,8 @@
-# Equivalence of sign-off's surviving mutants with the RTL (synthesis, gatesyn; equivalence, eqcheck)
+# Equivalence of sign-off's surviving mutants with the RTL (synthesis, gatesyn; equivalence, eqcheck;
+# induction, Yosys and SymbiYosys)
 #   make -f tools/mutant_proof.mk mutant-proof-MODULE.WHAT          slice case, in rbe_slice_env
 #   make -f tools/mutant_proof.mk mutant-proof-top-[u_sliceK.]MODULE.WHAT   whole top
+#   make -f tools/mutant_proof.mk mutant-induction-MODULE.WHAT      slice case, by induction
 #   make -f tools/mutant_proof.mk mutant-proofs                     proved and control cases
 ifndef synthesize
 SHELL := /bin/bash
@@ -23,8 +25,18 @@ MUTANT_VIEW = $(MUTANT_CASES)/fakeram_256x128_proof.v
 
 # Cases that are proved, and cases whose slice differs from the RTL at a port, which show
 # that the check finds a difference
-MUTANT_PROVED = rbe_drain.spacing_reset
+MUTANT_PROVED = rbe_drain.spacing_reset rbe_slice.fold_busy rbe_slice_input.slot_entry6 rbe_slice_input.fold_q_entry6
 MUTANT_DIFFERS = rbe_slice_input.busy rbe_drain.valid_stage4
+
+# Cases proved by induction rather than by the equivalence check, each with the
+# invariants that it needs (tests/cases/mutants/rbe_slice_invariants.svh), and the
+# case that differs at a port, which the induction must fail to prove
+MUTANT_INDUCTION = rbe_slice.fold_busy rbe_slice_input.slot_entry6 rbe_slice_input.fold_q_entry6
+MUTANT_INDUCTION_DEFINES_rbe_slice.fold_busy = GATE_OPENS_MORE
+MUTANT_INDUCTION_DEFINES_rbe_slice_input.slot_entry6 = ORDER_FIELDS_VALID
+MUTANT_INDUCTION_DEFINES_rbe_slice_input.fold_q_entry6 = ORDER_FIELDS_VALID
+MUTANT_INDUCTION_CONTROL = rbe_drain.valid_stage4
+MUTANT_INDUCTION_WALL_S ?= 3600
 
 # Mutants of the slice's clock gate enable. The macros sit behind that gate, so these cases
 # compare each macro through its proof view, which counts an edge only while ce_in is high.
@@ -66,7 +78,12 @@ endef
 .PHONY: mutant-proofs FORCE
 FORCE:
 
-mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED))
+mutant-proofs: $(addprefix mutant-proof-,$(filter-out $(MUTANT_INDUCTION),$(MUTANT_PROVED))) \
+               $(addprefix mutant-induction-,$(filter $(MUTANT_INDUCTION),$(MUTANT_PROVED)))
+	for name in $(MUTANT_INDUCTION_CONTROL); do \
+	  $(MAKE) -f tools/mutant_proof.mk mutant-induction-$$name && { echo "$$name: the induction proved a case that differs"; exit 1; }; \
+	  grep -q 'Assert failed' $(MUTANT_BUILD)/induction-$$name/proof.log || { echo "$$name: the induction failed without a failing assertion"; exit 1; }; \
+	done
 	for name in $(MUTANT_DIFFERS); do \
 	  rm -f $(MUTANT_BUILD)/$$name/work/status; \
 	  $(MAKE) -f tools/mutant_proof.mk mutant-proof-$$name; \
@@ -163,3 +180,30 @@ mutant-proof-%: $(MUTANT_BUILD)/env/netlist.v $(MUTANT_BUILD)/ref-$$(call mutant
 	cp $(MUTANT_BUILD)/ref-$(kind)/ref.v $(MUTANT_BUILD)/ref-$(kind)/ref.v.boxes $(case)/work/in/
 	cat $(MUTANT_BUILD)/env/netlist.v $(case)/synth/netlist.v $(if $(filter view,$(kind)),$(MUTANT_BUILD)/view/netlist.v) > $(case)/work/in/net.v
 	$(call mutant_job,$(case)/work,$(call mutant_libs,$(kind)),core_clk,core_rst_n)
+
+# One slice case by induction: the unmutated slice in its environment beside a copy with the
+# mutation, whose modules take the prefix mutant_. The registers behind the slice's clock gate
+# take its enable, registers compared always are merged with their twins under a check of their
+# next values, and the invariants are proved with the outputs, base and step, from a first cycle
+# of reset. The base case needs one step only, since the step starts from that reset too. The
+# undefined bits that Yosys leaves in unused mux inputs read as 0 in both copies.
+mutant-induction-%: FORCE
+	$(eval case := $(MUTANT_BUILD)/induction-$*)
+	$(eval file := rtl/$(call mutant_module,$*).sv)
+	$(if $(filter $(file),$(MUTANT_SLICE_RTL)),,$(error $*: $(file) is not a source of the slice))
+	rm -rf $(case) && mkdir -p $(case)/mutant
+	for source in $(MUTANT_SLICE_RTL); do sed 's/\brbe_/mutant_rbe_/g' $$source > $(case)/mutant/$$(basename $$source); done
+	sed -f $(MUTANT_CASES)/$*.sed $(file) | sed 's/\brbe_/mutant_rbe_/g' > $(case)/mutant/$(notdir $(file))
+	sed 's/\brbe_/mutant_rbe_/g' $(file) | ! cmp -s - $(case)/mutant/$(notdir $(file))
+	yosys -q -l $(case)/read.log -p "read_slang --top rbe_slice_miter $(addprefix -D,$(MUTANT_INDUCTION_DEFINES_$*)) -I$(MUTANT_CASES) \
+	  $(MUTANT_SLICE_RTL) $(addprefix $(case)/mutant/,$(notdir $(MUTANT_SLICE_RTL))) $(MUTANT_ENV) \
+	  $(MUTANT_CASES)/proof_cells.sv $(MUTANT_CASES)/rbe_slice_miter.sv; \
+	  hierarchy -top rbe_slice_miter; proc; flatten; memory -nordff; opt_clean; \
+	  chformal -remove c:u_env.* c:u_mutant.*; write_rtlil $(case)/read.il" > /dev/null
+	python3 $(MUTANT_CASES)/prepare_miter.py $(case)/read.il $(case)/miter.il $(MUTANT_CASES)/rbe_slice_invariants.svh
+	printf '%s\n' '[options]' 'mode prove' 'depth 1' 'timeout $(MUTANT_INDUCTION_WALL_S)' '' \
+	  '[engines]' 'smtbmc yices' '' \
+	  '[script]' 'read_rtlil miter.il' 'hierarchy -top rbe_slice_miter' 'setundef -zero' \
+	  'prep -top rbe_slice_miter' '' '[files]' 'miter.il' > $(case)/proof.sby
+	cd $(case) && sby -f proof.sby > proof.log 2>&1; status=$$?; echo $$status > status; \
+	  grep -E 'Assert failed|summary|DONE' proof.log | tail -6; exit $$status
