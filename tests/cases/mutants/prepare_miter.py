@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
 """Prepare the flattened slice miter in RTLIL for its induction proof.
 
-usage: prepare_miter.py SOURCE.il TARGET.il INVARIANTS.svh
+usage: prepare_miter.py SOURCE.il TARGET.il INVARIANTS.svh [DEFINE]...
 
 Every register behind a gated_clock_box becomes a register with the box's
-enable, the box a wire from its clock, and each free_word box a free input.
+enable, the box a wire from its clock, and each free_word box a free input,
+which a macro of the mutated slice shares with its twin.
 Then each register of u_mutant whose twin in u_env.u_slice has the same name
 and width is removed, its output is tied to the twin's, and a check is added
-that both would load the same next value. That check is the step of the
-invariant that the two are equal, so the proof still covers it, and logic
-that is the same on both sides is shared. Registers that the invariants
-compare only under a flag keep a copy of their own, and so do the reset
-synchronizers and the macros' outputs.
+that both would load the same next value from the first cycle after reset
+on. That check is the step of the invariant that the two are equal, so the
+proof still covers it, and logic that is the same on both sides is shared. Registers that the invariants
+compare only under a flag keep a copy of their own.
 """
 
 import re
@@ -84,9 +84,13 @@ def gate_enables(design):
             added.append(f"  connect {design.connection(cell, 'gated')} {design.connection(cell, 'clock')}")
             replaced[cell[0]] = []
         elif design.kind(cell) == "\\free_word":
-            replaced[cell[0]] = [design.lines[cell[0]].replace("cell \\free_word ", "cell $anyseq ", 1),
-                                 "    parameter \\WIDTH 128",
-                                 f"    connect \\Y {design.connection(cell, 'word')}", "  end"]
+            word = design.connection(cell, "word")
+            if word.startswith("\\" + MUTANT):
+                added.append(f"  connect {word} {word.replace(MUTANT, GOLDEN, 1)}")
+                replaced[cell[0]] = []
+            else:
+                replaced[cell[0]] = [design.lines[cell[0]].replace("cell \\free_word ", "cell $anyseq ", 1),
+                                     "    parameter \\WIDTH 128", f"    connect \\Y {word}", "  end"]
     if not gates:
         sys.exit("no gated_clock_box in the design")
 
@@ -116,15 +120,32 @@ def gate_enables(design):
     return design.rewrite(replaced, added)
 
 
-def merge_registers(design, invariants):
+def active_text(path, defines):
+    """The lines of an include file that its ifdef blocks keep."""
+    kept = []
+    stack = [True]
+    for line in open(path):
+        words = line.split()
+        if words and words[0] in ("`ifdef", "`ifndef"):
+            stack.append(stack[-1] and ((words[1] in defines) == (words[0] == "`ifdef")))
+        elif words and words[0] == "`else":
+            stack[-1] = not stack[-1] and stack[-2]
+        elif words and words[0] == "`endif":
+            stack.pop()
+        elif stack[-1]:
+            kept.append(line)
+    return "".join(kept)
+
+
+def merge_registers(design, invariants, defines):
     kept = set()
-    for match in re.finditer(r"SAME_WHEN\(([^,]+), ([\w.\[\]]+)\)", open(invariants).read()):
+    for match in re.finditer(r"SAME_WHEN\(([^,]+), ([\w.\[\]]+)\)", active_text(invariants, defines)):
         if match.group(1).strip() not in ("condition", "1'b1"):
             kept.add(re.sub(r"\[.*?\]", "", match.group(2)).split(".")[-1])
 
     registers = {}
     for cell in design.cells:
-        if design.kind(cell) in ("$dff", "$dffe"):
+        if design.kind(cell) in ("$dff", "$dffe", "$aldff"):
             registers[design.connection(cell, "Q")] = cell
 
     replaced = {}
@@ -138,34 +159,30 @@ def merge_registers(design, invariants):
         if twin is None or design.width(twin) != design.width(cell):
             continue
         base = re.sub(r"\[.*?\]", "", output.split(" ")[0]).split(".")[-1]
-        if base in kept or "u_reset_sync" in output or "u_macro" in output:
+        if base in kept:
             continue
 
-        # next value on each side, from the golden's present value
+        # next value on each side, from the golden's present value; the
+        # synchronizer's stages have the same inputs
         bits = design.width(cell)
-        values = []
-        for side, register in (("golden", cell), ("mutant", twin)):
-            data = design.connection(register, "D")
-            if design.kind(register) == "$dffe":
-                value = f"$merge${merged}${side}"
-                added += [f"  wire width {bits} {value}",
-                          f"  cell $mux {value}$mux", f"    parameter \\WIDTH {bits}",
-                          f"    connect \\A {output}", f"    connect \\B {data}",
-                          f"    connect \\S {design.connection(register, 'EN')}",
-                          f"    connect \\Y {value}", "  end"]
-                values.append(value)
-            else:
-                values.append(data)
-        same = f"$merge${merged}$same"
-        added += [f"  wire {same}",
-                  f"  cell $eq {same}$eq",
-                  "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
-                  f"    parameter \\A_WIDTH {bits}", f"    parameter \\B_WIDTH {bits}",
-                  "    parameter \\Y_WIDTH 1",
-                  f"    connect \\A {values[0]}", f"    connect \\B {values[1]}",
-                  f"    connect \\Y {same}", "  end",
-                  f"  cell $assert {same}$assert", f"    connect \\A {same}", "    connect \\EN 1'1", "  end",
-                  f"  connect {twin_output} {output}"]
+        if design.kind(cell) == "$aldff":
+            pairs = [(design.connection(cell, port), design.connection(twin, port), width)
+                     for port, width in (("D", bits), ("AD", bits), ("ALOAD", 1))]
+        else:
+            pairs = [(None, None, bits)]
+        for number, (golden, mutant, width) in enumerate(pairs):
+            same = f"$merge${merged}${number}$same"
+            if golden is None:
+                golden, mutant = next_values(design, cell, twin, output, bits, f"$merge${merged}", added)
+            added += [f"  wire {same}",
+                      f"  cell $eq {same}$eq",
+                      "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                      f"    parameter \\A_WIDTH {width}", f"    parameter \\B_WIDTH {width}",
+                      "    parameter \\Y_WIDTH 1",
+                      f"    connect \\A {golden}", f"    connect \\B {mutant}",
+                      f"    connect \\Y {same}", "  end",
+                      f"  cell $assert {same}$assert", f"    connect \\A {same}", "    connect \\EN \\started", "  end"]
+        added.append(f"  connect {twin_output} {output}")
         replaced[twin[0]] = []
         merged += 1
 
@@ -173,10 +190,27 @@ def merge_registers(design, invariants):
     return design.rewrite(replaced, added)
 
 
+def next_values(design, cell, twin, output, bits, name, added):
+    values = []
+    for side, register in (("golden", cell), ("mutant", twin)):
+        data = design.connection(register, "D")
+        if design.kind(register) == "$dffe":
+            value = f"{name}${side}"
+            added += [f"  wire width {bits} {value}",
+                      f"  cell $mux {value}$mux", f"    parameter \\WIDTH {bits}",
+                      f"    connect \\A {output}", f"    connect \\B {data}",
+                      f"    connect \\S {design.connection(register, 'EN')}",
+                      f"    connect \\Y {value}", "  end"]
+            values.append(value)
+        else:
+            values.append(data)
+    return values
+
+
 def main():
     source, target, invariants = sys.argv[1:4]
     lines = gate_enables(Design(open(source).read().split("\n")))
-    lines = merge_registers(Design(lines), invariants)
+    lines = merge_registers(Design(lines), invariants, set(sys.argv[4:]))
     open(target, "w").write("\n".join(lines))
 
 

@@ -10,12 +10,15 @@
 
 `define GOLDEN u_env.u_slice
 `define SAME_WHEN(condition, name) \
-  if (!started) begin \
-    assume (`GOLDEN.name == u_mutant.name); \
-  end else if (condition) begin \
+  if (started && (condition)) begin \
     assert (`GOLDEN.name == u_mutant.name); \
   end
-`define SAME(name) `SAME_WHEN(1'b1, name)
+`define SAME(name) \
+  if (!started) begin \
+    assume (`GOLDEN.name == u_mutant.name); \
+  end else begin \
+    assert (`GOLDEN.name == u_mutant.name); \
+  end
 
 // reset and wake
 always_comb begin

@@ -103,9 +103,9 @@ module rbe_slice_miter (
     .scan_out    (mutant_scan_out)
   );
 
-  // The first cycle is a reset from any state that the two slices share.
-  // Registers that no reset sets are taken as equal from then on, which is
-  // the equivalence check's choice of them after reset as well.
+  // The first cycle is a reset from any state. Registers that the invariants
+  // compare in every cycle are taken as equal after it, which is the
+  // equivalence check's choice of registers that no reset sets as well.
   logic started = 1'b0;
 
   always_ff @(posedge core_clk) begin
