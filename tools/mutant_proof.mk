@@ -200,7 +200,8 @@ mutant-induction-%: FORCE
 	  $(MUTANT_CASES)/proof_cells.sv $(MUTANT_CASES)/rbe_slice_miter.sv; \
 	  hierarchy -top rbe_slice_miter; proc; flatten; memory -nordff; opt_clean; \
 	  chformal -remove c:u_env.* c:u_mutant.*; write_rtlil $(case)/read.il" > /dev/null
-	python3 $(MUTANT_CASES)/prepare_miter.py $(case)/read.il $(case)/miter.il $(MUTANT_CASES)/rbe_slice_invariants.svh
+	python3 $(MUTANT_CASES)/prepare_miter.py $(case)/read.il $(case)/miter.il $(MUTANT_CASES)/rbe_slice_invariants.svh \
+	  $(MUTANT_INDUCTION_DEFINES_$*)
 	printf '%s\n' '[options]' 'mode prove' 'depth 1' 'timeout $(MUTANT_INDUCTION_WALL_S)' '' \
 	  '[engines]' 'smtbmc yices' '' \
 	  '[script]' 'read_rtlil miter.il' 'hierarchy -top rbe_slice_miter' 'setundef -zero' \
