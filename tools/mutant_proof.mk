@@ -194,7 +194,7 @@ mutant-induction-%: FORCE
 	rm -rf $(case) && mkdir -p $(case)/mutant
 	for source in $(MUTANT_SLICE_RTL); do sed 's/\brbe_/mutant_rbe_/g' $$source > $(case)/mutant/$$(basename $$source); done
 	sed -f $(MUTANT_CASES)/$*.sed $(file) | sed 's/\brbe_/mutant_rbe_/g' > $(case)/mutant/$(notdir $(file))
-	sed 's/\brbe_/mutant_rbe_/g' $(file) | ! cmp -s - $(case)/mutant/$(notdir $(file))
+	! sed 's/\brbe_/mutant_rbe_/g' $(file) | cmp -s - $(case)/mutant/$(notdir $(file))
 	yosys -q -l $(case)/read.log -p "read_slang --top rbe_slice_miter $(addprefix -D,$(MUTANT_INDUCTION_DEFINES_$*)) -I$(MUTANT_CASES) \
 	  $(MUTANT_SLICE_RTL) $(addprefix $(case)/mutant/,$(notdir $(MUTANT_SLICE_RTL))) $(MUTANT_ENV) \
 	  $(MUTANT_CASES)/proof_cells.sv $(MUTANT_CASES)/rbe_slice_miter.sv; \
