@@ -420,24 +420,63 @@ reports it, with "top" or "slice" for the level whose draw found it and the
 check's number in that draw. By the reasons given, none of them changes what
 is seen at the ports of ``rbe_top``, or it changes only the timing of a
 transfer that the interface leaves free, so no test at those ports can catch
-it. Where the equivalence check shows this, the row names the proof.
+it. Where a proof shows this, the row names it.
 
-Each proof synthesizes the mutated RTL as the flow does and compares it with the
-unmutated RTL after a reset of four cycles, with ``scan_en`` and ``test_mode``
-at 0. A slice case places the slice in a small environment that keeps the
-rules of the beat channel (a beat only against a credit, and only after
-``wake`` was high in the cycle before) and leaves every other input free. The
-environment may spend a credit in the cycle in which it returns, which is
-sooner than the top does, so a proof there holds in the top as well. A top case
-compares the whole top with its four slices. Mutants of the slice's clock gate
-enable reach the macros' clock pins, so those cases compare each macro through
-a view that counts an edge only while ``ce_in`` is high, which is how the
-macro's model behaves.
-``make -f tools/mutant_proof.mk mutant-proof-CASE`` runs one case, and
-``mutant-proofs`` runs the proved cases and the two control cases, whose slice
-has to differ from the RTL at a port. "Undecided" means that the check found
-no difference in any run it tried but also no proof within its budget of 1,800
-s, which it reports as no answer.
+The equivalence check synthesizes the mutated RTL as the flow does and compares
+it with the unmutated RTL after a reset of four cycles, with ``scan_en`` and
+``test_mode`` at 0. A slice case places the slice in a small environment that
+keeps the rules of the beat channel (a beat only against a credit, and only
+after ``wake`` was high in the cycle before) and leaves every other input
+free. The environment may spend a credit in the cycle in which it returns,
+which is sooner than the top does, so a proof there holds in the top as well.
+A top case compares the whole top with its four slices. Mutants of the slice's
+clock gate enable reach the macros' clock pins, so those cases compare each
+macro through a view that counts an edge only while ``ce_in`` is high, which
+is how the macro's model behaves.
+
+Where the equivalence check finds no answer, a slice case is proved by
+induction instead. The unmutated slice in the same environment and a mutated
+copy on the same inputs form one design, in which every output, every macro
+edge and every macro write of the two is compared in every cycle. The first
+cycle is a reset from any state, and the registers that are compared in every
+cycle are taken as equal in the two copies through it, as the equivalence check
+also chooses registers that no reset sets. The macros hold no contents there:
+a read gives a free word, the same in both copies, which holds because their
+edges, rows and writes are compared. The registers behind the slice's clock
+gate take its enable, and the undefined bits that Yosys leaves in unused mux
+inputs read as 0 in both copies. A register of the mutated copy that is
+compared in every cycle is merged with its twin, and the proof checks instead
+that both would load the same next value, so the logic that is the same on
+both sides is shared.
+
+The invariants say which registers of the two copies are equal, always or
+while their valid flag is set. Those of the unmutated slice alone are these:
+
+- Every credit is in the environment, on the channel, in the FIFO or on its
+  way back.
+- A fold in F2 means that its credit is on its way back, and a fold in F3 that
+  a credit is with the environment or on the channel.
+- The FIFO holds at most seven entries.
+- In the gate case, a closed gate finds the drain's spacing at 0 and the macro
+  pin registers, read-data flags and output registers idle.
+
+They are proved together with the outputs, base and step, so none of them is
+assumed. Without the FIFO bound the step of the entry 6 cases fails, and
+without the credit of a fold in F2 that of the gate case fails.
+The environment of the gate case also keeps the slice's rule that the command
+queue never holds more than 16 commands, which the top keeps by sending one
+command per slot. The step needs that rule, since otherwise the queue's count
+could wrap to 0 while a command is still offered.
+
+``make -f tools/mutant_proof.mk mutant-proof-CASE`` runs one case of the
+equivalence check and ``mutant-induction-CASE`` one by induction.
+``mutant-proofs`` runs every proved case and the control cases, which have to
+differ from the RTL at a port: ``valid_stage4`` in both methods, where the
+induction must fail, and the ``busy`` fault of an earlier draw
+(``pin_valid | head_valid`` stuck at 0 in the input's busy flag) in the
+equivalence check. "Undecided" means that no method found a difference or a
+proof within its budget (1,800 s for the equivalence check), which is never
+counted as a pass.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +487,7 @@ s, which it reports as no answer.
      - why the bench cannot see it
      - proof or run
    * - ``rbe_drain.sv``, bit 0 of the reset value of ``spacing``
-     - slice 95
+     - slice 96
      - A command always loads ``spacing`` before the drain can read, and no
        read is requested while no slot is being drained.
      - proved, ``mutant-proof-rbe_drain.spacing_reset``
@@ -457,47 +496,51 @@ s, which it reports as no answer.
      - top 9
      - A fold in F2 left the input FIFO with a pop in the cycle before, so the
        credit register holds the gate open in every cycle in which
-       ``stage2_valid`` is set. The inverted term only opens the gate more.
-     - undecided, ``mutant-proof-rbe_slice.fold_busy``
-   * - ``rbe_slice_ctrl.sv``, bit 9 of ``slot_busy`` stuck at 1 when a fold
-       sets it
-     - slice 31
-     - ``slot_busy`` feeds only the gate enable, and a bit held at 1 only keeps
-       the gate open.
-     - undecided, ``mutant-proof-rbe_slice_ctrl.slot_busy_bit9``
-   * - ``rbe_slice_ctrl.sv``, ``done_taken`` stuck at 1 in the update of
-       ``slot_busy``
-     - slice 100
-     - ``slot_busy`` feeds only the gate enable. A slot waiting for beats has
-       nothing to clock, and each beat opens the gate through ``wake``.
-     - undecided, ``mutant-proof-rbe_slice_ctrl.done_taken``
+       ``stage2_valid`` is set. The mutated gate is therefore open in every
+       cycle. A clock while the unmutated gate is closed changes only
+       registers that count under a valid flag, and that flag is low.
+     - proved, ``mutant-induction-rbe_slice.fold_busy`` (the invariants
+       that a fold in F2 holds a credit and that a closed gate leaves nothing
+       to clock)
    * - ``rbe_slice_input.sv``, ``head_pop`` stuck at 0 in the shift of
-       entry 6 of ``order_slot`` (top) and of ``order_fold_q`` (slice)
-     - top 102, slice 96
+       entry 7 into entry 6 of ``order_slot`` (top) and of ``order_fold_q``
+       (slice)
+     - top 102, slice 97
      - Entry 6 takes entry 7 only when the FIFO holds eight entries. A beat at
        the head is refused only while its banks write back, which is never
        three cycles running, and a credit takes at least four cycles from a
        pop to the next beat in the FIFO, so at least one credit is always on
-       its way and the FIFO holds at most seven. Over all runs a south slice's
-       FIFO held at most six entries and a north slice's five.
-     - undecided, ``mutant-proof-rbe_slice_input.slot_entry6`` and
-       ``mutant-proof-rbe_slice_input.fold_q_entry6``
+       its way and the FIFO holds at most seven.
+     - proved, ``mutant-induction-rbe_slice_input.slot_entry6`` and
+       ``mutant-induction-rbe_slice_input.fold_q_entry6`` (the invariant that
+       the FIFO holds at most seven entries)
    * - ``rbe_reset_sync.sv``, ``port_stage`` stuck at 1 in slice 2
-     - top 23
-     - The top masks its own end of every slice channel with its port stage,
-       which falls with the same ``core_rst_n``. What crosses a slice channel
-       in the one cycle before the synchronous reset acts is cleared by it.
-     - undecided, ``mutant-proof-top-u_slice2.rbe_reset_sync.port_stage``
-   * - ``rbe_tracker.sv``, the slot compare of ``write_done`` stuck at 1
+     - top 24
+     - The slice's port masks then never act. That matters only in the cycle
+       between the fall of ``core_rst_n`` and the edge that starts the
+       slice's synchronous reset, since every valid and ready register is
+       cleared from then on. The top masks its own end of every slice channel
+       with its own port stage, which falls with the same ``core_rst_n``, and
+       what crosses a slice channel in that cycle is cleared by the top's
+       synchronous reset at the same edge as the slice's registers.
+     - undecided, ``mutant-proof-top-u_slice2.rbe_reset_sync.port_stage`` (no
+       answer within the budget of 1,800 s). The slice alone differs at its
+       ports in that cycle, and at ``drain_data`` with ``drain_valid`` low
+       after the reset, so a proof needs the top's masks, resets and skid
+       registers as well, in a comparison of the whole top with both clocks,
+       which the induction does not cover.
+   * - ``rbe_tracker.sv``, the slot compare of ``write_done`` stuck at 1 for
+       slot 6
      - top 32
-     - A done report then also marks the other slots of its slice, so a
-       stripe could complete as soon as the spare path reports its last spare
-       write. The slice reports a slot a few cycles after its last drain beat
-       leaves, ahead of the spare path's report of the same beat, so the
-       completion leaves in the same cycle as without the fault. In all
-       eleven bench runs (707 spare path reports) the slice's report had
-       always arrived first.
-     - undecided, ``mutant-proof-top-rbe_tracker.done_any_slot``
+     - Every done report of slice 0 then also marks slot 6. A slot finishes
+       when both its spare writes and its slice's report are recorded, and the
+       slice reports a slot a few cycles after its last drain beat leaves,
+       ahead of the spare path's report of the same beat, so slot 6 still
+       completes in the same cycle as without the fault.
+     - undecided, ``mutant-proof-top-rbe_tracker.done_slot6`` (no answer
+       within the budget of 1,800 s). A proof needs the invariant that slot
+       6's own report reaches the tracker no later than the spare path's last
+       report of it, which spans slice 0, the spare path and the tracker.
    * - ``rbe_drain.sv``, ``valid_stage4`` stuck at 1
      - slice 5
      - Every beat position of a slot is folded by each of its two or more
@@ -505,34 +548,72 @@ s, which it reports as no answer.
        row-valid bit that the drain reads is always set. The slice alone
        differs at ``drain_data`` for a command whose rows were never folded,
        which only the top's order rules out.
-     - control case ``mutant-proof-rbe_drain.valid_stage4`` (differs)
-   * - ``rbe_slice_input.sv``, ``pin_valid | head_valid`` stuck at 0 in
-       ``busy``
-     - slice 17
-     - The gate may then close on the first beat of a slot in an idle slice,
-       and the beat and its credit wait for the next wake. Every slot
-       receives at least 64 beats and a command after its first beat, so
-       only the latency changes, which the interface does not fix. The slice
-       alone differs at ``beat_credit`` once no further beat comes.
-     - control case ``mutant-proof-rbe_slice_input.busy`` (differs)
-   * - ``rbe_bank.sv``, ``read_enable`` stuck at 1 in the macro enable of
-       bank 0
-     - slice 97
-     - The macro then reads in every cycle without a write. The read-data
-       register is used only in the cycle after a granted fold or drain read,
-       and then holds that read in both designs, so the extra reads reach no
-       output. The check compares the macros at their pins, where the extra
-       reads are a difference by construction, so no case is run.
-     - none
+     - control case ``mutant-proof-rbe_drain.valid_stage4`` (differs) and
+       ``mutant-induction-rbe_drain.valid_stage4`` (not proved)
 
-Sign-off's latest draw, on the bench as it now stands, caught 27 of 30 mutants
-over all modules and 19 of 20 in control logic at the top, and 27 of 30 and 16
-of 20 at the slice. The survivors are those in the table.
+Sign-off's latest draw, on the bench and the RTL as they now stand, caught 27
+of 30 mutants over all modules and 19 of 20 in control logic at the top, and
+29 of 30 and 18 of 20 at the slice. At the slice the check set aside one more
+on its own (``read_enable`` stuck at 1 in the macro enable of bank 0, whose
+extra reads no output uses). A whole sign-off run of the same RTL drew the
+same faults at both levels with the same verdicts. The survivors are those in
+the table.
+
+The last runs of the cases gave these results, ``mutant-proofs`` taking 18
+minutes in all. The equivalence check ran on two threads (one for the top
+cases), and the induction runs its base case and its step side by side on one
+thread each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 22 16
+
+   * - case
+     - method
+     - result
+     - wall time
+   * - ``rbe_drain.spacing_reset``
+     - equivalence check
+     - proved
+     - 30 s
+   * - ``rbe_slice.fold_busy``
+     - induction
+     - proved
+     - 715 s
+   * - ``rbe_slice_input.slot_entry6``
+     - induction
+     - proved
+     - 100 s
+   * - ``rbe_slice_input.fold_q_entry6``
+     - induction
+     - proved
+     - 101 s
+   * - ``top-u_slice2.rbe_reset_sync.port_stage``
+     - equivalence check
+     - no answer
+     - 1,553 s
+   * - ``top-rbe_tracker.done_slot6``
+     - equivalence check
+     - no answer
+     - 1,643 s
+   * - ``rbe_drain.valid_stage4`` (control)
+     - equivalence check
+     - differs
+     - 9 s
+   * - ``rbe_drain.valid_stage4`` (control)
+     - induction
+     - step fails
+     - 59 s
+   * - ``rbe_slice_input.busy`` (control)
+     - equivalence check
+     - differs
+     - 13 s
 
 The ECO revision's draws (sign-off of the ECO revision with ``--record`` at
-commit bae4c4d) left at the slice the same faults as the rows above, under
-other numbers (slice 5, 17, 95, 96, 98 and 103), and at the top the same four
-(top 10, 23, 32 and 103) and two more, both in the drain age rule:
+commit bae4c4d, on the RTL before the gating change) left at the slice the
+faults that the frozen revision's draw of that RTL left (slice 5, 17, 95, 96,
+98 and 103), and at the top its four (top 10, 23, 32 and 103) and two more,
+both in the drain age rule:
 
 .. list-table::
    :header-rows: 1
