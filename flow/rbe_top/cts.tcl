@@ -46,37 +46,6 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 set_propagated_clock [all_clocks]
 
-# Inner buffers of the tree at its weakest size
-# The builder sized some buffers that drive other buffers or gates over tens
-# of um at BUFx4 and BUFx8. The spare path's and read issue's registers then
-# came 40 ps after the others, which set the engine's insertion delay and put
-# 1,169 hold buffers on the spare path's skid inputs. Every buffer that feeds
-# the tree below it gets at least the trunk size.
-set inner_buffers 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $clock_inner_small} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set inner 0
-  foreach iterm [$net getITerms] {
-    set load [[$iterm getInst] getMaster]
-    if {![$iterm isOutputSignal] && ([string match BUF* [$load getName]] || [string match ICG* [$load getName]] || [$load isBlock])} {
-      set inner 1
-    }
-  }
-  if {$inner} {
-    $inst swapMaster [[ord::get_db] findMaster $clock_inner_buffer]
-    incr inner_buffers
-  }
-}
-detailed_placement
-puts "cts: $inner_buffers inner buffers of the tree sized up to $clock_inner_buffer"
-
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

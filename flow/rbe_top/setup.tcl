@@ -105,8 +105,6 @@ set sram_clock_pin clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set clock_inner_small {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_inner_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 10
 # Hold is repaired on extracted wires after detailed routing.
