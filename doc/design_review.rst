@@ -142,8 +142,9 @@ Review of the architecture
        pin registers behind the slice gate with a wake input a cycle ahead.
      - ``make check-power``: sign-off's power check on the routed netlists
        with the ``idle`` run's activity against the ``workload`` run's
-     - passes, 11.9% (5.54 of 46.61 mW); the read-data skid buffers, on the
-       free clock since DR21, raised it from 6.3%
+     - passes, 6.46% (2.32 of 35.95 mW) in the sign-off of release 1.1's
+       design; 11.55% in release 1.0, whose read-data skid buffers ran on the
+       free clock since DR21
    * - DR11
      - A 140 x 210 um slice at 52% leaves 4,050 um2 beside the macros against
        about 4,500 um2 of cells.
@@ -341,8 +342,7 @@ Review of the clock gating changes
        reports. ``slot_busy`` fed nothing else.
      - every top bench run, whose stripes leave gaps of many cycles between
        beats; the netlist runs of sign-off's gatesim on the changed design
-     - bench passes; netlist runs not yet, since the changed design has no
-       whole sign-off run
+     - passes (gatesim 22 of 22 at both levels of both revisions)
    * - DR26
      - A beat without ``wake`` in the cycle before is now lost even in the
        middle of a stripe, and its fields are not captured.
@@ -361,7 +361,7 @@ Review of the clock gating changes
        The gating check is timed like any other path.
      - setup on the routed slice of trial 1 (+238 ps on global routes);
        sign-off's slack on the changed design
-     - sign-off not yet
+     - passes (slice setup +266.6 ps, hold +12.1 ps)
    * - DR28
      - A read-data beat offered while its stream sleeps is accepted two
        cycles later. If a descriptor makes its slot busy in those two
@@ -383,7 +383,7 @@ Review of the clock gating changes
        the slot-busy copy in the cycle after an accepted beat.
      - the four-state netlist run (``make four-state``) on the changed
        design
-     - not yet
+     - passes on both revisions
    * - DR30
      - The new gates, inferred and explicit, must pass the clock in scan
        shift, or their flip-flops would not shift.
@@ -391,7 +391,7 @@ Review of the clock gating changes
      - ``u_stream_gate`` takes ``scan_en`` as its test enable, and the flow
        ties every inferred gate's test enable to ``scan_en``.
      - ``make scan-shift`` through every chain of the changed design
-     - not yet
+     - passes (slice 4 chains, 4,490 shift cycles; top 20 chains)
    * - DR31
      - The port registers behind their new gates change their clock
        arrival, and with it the hold buffers on the port paths.
@@ -399,17 +399,20 @@ Review of the clock gating changes
      - Counted by endpoint in the runs record "Power recovery toward release
        1.1". The SRAMs now aim ahead of the registers' mean. The pin
        registers' buffers stay higher than in release 1.0.
-     - the routed slice's hold buffers by endpoint (4,094 against 3,450);
-       sign-off's port budgets on the changed design
-     - open
+     - the routed levels' hold buffers by endpoint (slice 4,094 against
+       3,450, top 3,901 against 3,662); sign-off's port budgets on the changed
+       design, which pass
+     - open: the slice's pin registers (1,520 against 1,211) and the top's
+       spare path skid inputs (1,169 against 272)
    * - DR32
      - The top alone idles at 16% of its full load, so the idle figure
        depends on whether the limit is per level or for the engine.
      - note
      - The specification's limit is on the engine's standard-cell power
-       (Idle power). The engine idles at 2.42 mW, 6.2% of its 39.18 mW.
-     - sign-off's power check on both levels' idle runs
-     - measured on trial 1; the project's check not yet changed
+       (Idle power). The engine idles at 2.32 mW, 6.5% of its 35.95 mW.
+     - ``make check-power``, which holds each revision's engine to 15%, to
+       90% of its release 1.0 full load and to 2.5 mW idle
+     - passes on both revisions
 
 Mutants that the bench cannot see
 ---------------------------------

@@ -2,7 +2,9 @@ Integration notes
 =================
 
 The rebuild engine (``rbe_top``) is one hard block of 364.014 x 459.000 um in
-ASAP7, with four hardened slices inside it. It talks to the host on its north
+ASAP7 in release 1.0 and 363.150 x 456.300 um in release 1.1's design, with
+four hardened slices inside it. The slice is sized from its synthesis, so the
+gated RTL of release 1.1 gave a smaller outline, and with it a new bump map. It talks to the host on its north
 edge (descriptors, completions, register port) and to the drive DMA on its
 south edge (read requests, read data, spare writes). The ports and registers
 are given in the interface specification, and the design behind them in the

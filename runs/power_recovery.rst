@@ -184,12 +184,159 @@ overlapped by one row with no tap between them, and their union covered a
 tap. The placement stage stopped there. It now moves the second room off the
 first room's rows instead.
 
-What was not run
-----------------
+Sign-off of release 1.1's design
+--------------------------------
 
-The layouts of trial 1 were judged by their stage reports and sign-off's
-power check alone. The whole sign-off of the changed design, the ECO stage
-on the new routed slice, the project's own power check with the new targets
-and the netlist simulations have not been run on it yet. The figures of the
-slice after the SRAM change are from the routed stage only; its power was
-not taken again.
+``make signoff SIGNOFF_RECORD=--record`` ran on a clone of commit 367a95d with
+an empty build folder. Three faults stopped it from passing as one run, and
+each was mended and its part of the run repeated in the same clone:
+
+* The ECO stage's scan stitch moved a repair buffer that also drives bank 3's
+  read logic onto a new flop. Sign-off of the ECO slice failed equivalence
+  and the netlist runs, and the stage now proves the routed slice as well
+  (runs/slice_eco.rst, "ECO on the release 1.1 slice"). The ECO revision was
+  then laid out and signed off again at commit 595965f.
+* The slice is sized from its synthesis, so the fewer cells of the gated RTL
+  gave it an outline of 145.854 x 218.700 um and the top a die of 363.150 x
+  456.300 um. The committed bump map still held release 1.0's die, and both
+  tops failed sign-off's ``rebuilt`` check. The drop check reads its feed
+  points from that map, so both tops were signed off again with the new one
+  (commit fc54dd8).
+* The project's flat timing check read an insertion delay of 454.9 ps
+  (frozen) and 456.5 ps (ECO) against the specification's 450 ps, at
+  ``u_spare_path.map_write_reg``. The top's register mean had risen from
+  385.9 to 421.0 ps at SS in sign-off, with the same depth of tree, because
+  the builder had sized inner buffers of the spare path's and read issue's
+  branches at BUFx4 and BUFx8 (BUFx12f in release 1.0), which cost 24 ps
+  above the spare path's gate and 64 ps in one stage below it. Those
+  branches came about 40 ps after the others, and their skid inputs took
+  1,169 hold buffers (272 in release 1.0). The tree step now sizes every
+  inner buffer of the top's tree to at least BUFx12f. In sign-off of both
+  tops laid out again that way the mean fell to 396.7 ps and the hold
+  buffers from 3,901 to 2,407, but the larger buffers loaded the trunk above
+  them, the slices' clock pins came later, and the latest sink became
+  ``u_slice2/u_row_valid.drain_word[29]`` at 456.7 ps (460.5 ps on the ECO
+  revision). Idle power rose from 2.32 to 2.42 mW and the top's hold slack
+  fell from +11.7 to +6.9 ps, so the change was taken back (commit
+  efbb76a). The insertion delay stays open: the slice's own tree has grown
+  from 32 to 44 ps of skew with the new gates, and its latest registers are
+  within a few ps of the top's.
+
+The slice's run was repeated once with ``--record`` after its record rows
+were lost from the clone's working copy; it gave the same figures.
+
+.. list-table:: Sign-off with ``--record``, release 1.1's design
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, hold (ps)
+     - power with macros (mW)
+     - drop (worst rail)
+   * - slice
+     - PASS, 28 checks
+     - +266.6, +12.1
+     - 31.35
+     - 0.245%
+   * - ECO slice (241 cells added)
+     - PASS, 29 checks
+     - +96.1, +12.1
+     - 32.48
+     - 0.261%
+   * - top
+     - PASS, 30 checks
+     - +48.1, +11.7 (port skew 26.9)
+     - 152.44
+     - 1.401% (VSS)
+   * - ECO top
+     - PASS, 30 checks
+     - +48.1, +11.7
+     - 156.81
+     - 1.410% (VSS)
+
+Standard-cell power, from ``make check-power`` and ``make eco-own-checks``
+(the slice counted with the activity of ``u_slice0``):
+
+.. list-table:: Engine standard-cell power at TT, mW
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - target
+   * - slice, full load / idle
+     - 7.916 / 0.126
+     - 6.033 / 0.125
+     -
+   * - top, full load / idle
+     - 12.725 / 4.622
+     - 11.821 / 1.825
+     -
+   * - engine, full load
+     - 44.39
+     - 35.95
+     - 39.95
+   * - engine, idle
+     - 5.13
+     - 2.32
+     - 2.5
+   * - ECO slice, full load / idle
+     - 8.527 / 0.127
+     - 6.647 / 0.125
+     -
+   * - ECO engine, full load
+     - 46.82
+     - 38.40
+     - 42.13
+   * - ECO engine, idle
+     - 5.13
+     - 2.33
+     - 2.5
+
+The ECO revision's release 1.0 figures come from its layouts rebuilt from
+commit a507fed (271 cells, setup +51.1 ps as recorded), with the top's power
+runs reading the slice's power from a run of its power check alone.
+
+In the slice the gate is open in 33.7% of the cycles, the buffers below it
+take 0.75 mW, and leakage stays at 0.053 mW. Hold buffers by endpoint::
+
+    endpoint                   release 1.0   release 1.1
+    slice u_input.pin_data.D         1,211         1,520
+    slice fakeram_256x128.wd_in        919           918
+    slice, all                       3,450         4,094
+    top u_crossbar.skid.D            1,138         1,005
+    top u_crossbar.head.D              511           259
+    top u_spare_path.skid.D            272         1,169
+    top, all                         3,662         3,901
+
+The crossbar's skid and head registers took fewer buffers behind their new
+gates. The pin registers' group stays above release 1.0, for the cause given
+under "Hold buffers" above, and the spare path's skid inputs took four times
+as many, because that branch of the top's tree came about 40 ps after the
+mean (first item above).
+
+Own checks and netlist runs
+---------------------------
+
+The figures of the tables above and below are those of the design at commit
+fc54dd8, whose layouts are the same as at commit 367a95d and again at
+efbb76a. Scan shift passed through every chain (slice 4 chains in 4,490 shift
+cycles, ECO slice 4,506, top 20 chains in 7,904) and the four-state runs
+passed on both revisions, each after its fault case failed. The own checks,
+each first seen to fail on its bad input::
+
+    check                       frozen        ECO
+    utilization, slice          54.32%        54.39%      49% to 58%
+    utilization, top            35.16%        35.16%      at most 40%
+    SLVT share                  0%            0%          at most 35%
+    engine power, full load     35.95 mW      38.40 mW    39.95 and 42.13 mW
+    engine power, idle          2.32 mW       2.33 mW     2.5 mW
+    idle over full load         6.46%         6.05%       15%
+    drop, both levels summed    1.647%        1.670%      2.5%
+    flat setup, hold            +29.1, +9.1   +30.0, +8.1 ps
+    clock skew at SS, FF        74.4, 49.1    75.7, 49.8  100 ps
+    insertion delay at SS       454.9 FAIL    456.5 FAIL  450 ps
+
+The insertion delay fails on both revisions, at the top's
+``u_spare_path.map_write_reg`` (first list above), and release 1.1 is not
+released while it does. Both hand-off folders were written.

@@ -71,3 +71,5 @@ top_drop_alone_cf22bbb,2026-12-24,cf22bbb,rbe_top,sign-off ir,,,,,,,"drop check 
 top_drop_alone_a507fed,2026-12-24,a507fed,rbe_top,sign-off ir,,,,,,,"drop check alone with both levels' whole runs in place: VSS 1.403%, VDD 1.108% at the port buffers, equal to the whole run; solver given 191.28 mW"
 eco_release_1_1_first,2026-12-24,367a95d,rbe_slice_eco,eco,81.4,0.0,12.2,,0,,"240 cells added; sign-off failed equiv, rtl and gatesim: the scan stitch moved a repair buffer that also drives bank 3's read logic onto a new flop"
 eco_release_1_1_fixed,2026-12-24,8d2bfd5,rbe_slice_eco,eco,79.0,0.0,12.2,,0,,"scan stitch moves the next flop's scan input alone where the buffer drives logic; routed slice proved equal to the patched netlist (0 of 10,836 differ); 241 cells added"
+record_release_1_1,2026-12-24,fc54dd8,both,sign-off,48.1,0.0,11.7,,0,,"make signoff --record on a clean clone, ECO and tops repeated after fixes: SIGNOFF PASS slice 28, ECO slice 29, top 30, ECO top 30; slice +266.6 ps; engine 35.95 mW full and 2.32 idle (ECO 38.40 and 2.33); flat insertion 454.9 ps against 450 (ECO 456.5), the only own check that fails"
+top_inner_buffers,2026-12-24,6f04dd7,rbe_top,sign-off,35.9,0.0,6.9,,0,,"inner clock buffers sized to BUFx12f: top hold buffers 3,901 to 2,407, register mean 421 to 397 ps, but flat insertion 456.7 ps (ECO 460.5) at a slice register, idle 2.42 mW; taken back"
