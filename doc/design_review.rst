@@ -363,15 +363,16 @@ Review of the clock gating changes
        sign-off's slack on the changed design
      - passes (slice setup +266.6 ps, hold +12.1 ps)
    * - DR28
-     - A read-data beat offered while its stream sleeps is accepted two
-       cycles later. If a descriptor makes its slot busy in those two
-       cycles, a beat of a read issued before a core reset is taken as live,
-       where it would have been dropped.
+     - A read-data beat offered while its stream sleeps is taken at the
+       third rising edge at which its valid is high. If a descriptor makes
+       its slot busy before then, a beat of a read issued before a core
+       reset is taken as live, where it would have been dropped.
      - minor
      - The interface judges a beat by its slot in the cycle of acceptance,
        which stays so. A stream sleeps only while no slot is busy, and the
-       window is the two cycles after such an offer. The interface now says
-       that acceptance may wait up to two cycles while no slot is busy.
+       window is the two cycles after such an offer. The interface states
+       that, while no slot is busy, the beat is taken at the third rising
+       edge of ``core_clk`` at which its valid is high.
      - the bench's core reset runs with beats of earlier reads in flight
      - passes; no directed case for the two-cycle window, since the
        testbench is locked

@@ -250,7 +250,7 @@ which the port accepts it is dropped and counted in ``DROPPED``, even if the
 slot is admitted again before the beat would have reached its slice. This
 happens only to beats of reads issued before a core reset. While no slot is
 busy, ``rdataN_ready`` stays low until a beat is offered, and the beat is
-taken two cycles after it is first offered.
+taken at the third rising edge of ``core_clk`` at which its valid is high.
 
 Spare writes
 ~~~~~~~~~~~~
