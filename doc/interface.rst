@@ -447,8 +447,10 @@ Where requests meet
        out whole
    * - a table access and a spare path read of a spare map
      - the spare path's read goes first; the register access waits
-   * - a write to ``CTRL`` or ``WIDTH`` and a descriptor in the same cycle
+   * - a write to ``CTRL`` and a descriptor in the same cycle
      - the descriptor sees the old value
+   * - a write to ``WIDTH`` and a descriptor in the same cycle
+     - the stripe is mapped and rebuilt with the new width
    * - a register access while the core domain is in reset
      - ``reg_ack`` stays low and the access waits; it is carried out once the
        core has left reset
