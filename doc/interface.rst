@@ -372,7 +372,10 @@ addresses read 0 and ignore writes.
      - ``CTRL``
      - rw
      - 0
-     - bit 0 ``enable``: the engine accepts descriptors and admits stripes
+     - bit 0 ``enable``: the engine accepts descriptors and admits stripes.
+       While ``enable`` is 0, queued descriptors wait unmapped, and a
+       descriptor that the mapper holds completes if its status is ``none``
+       or ``error`` and otherwise waits to be admitted.
    * - 0x001
      - ``WIDTH``
      - rw
