@@ -153,9 +153,9 @@ drive and strip address. It reports to the tracker when the slot's last drain
 beat (``drain_last``) has been accepted at the spare port. The slice reports
 the slot on its done channel once its last drain beat has left the slice. The
 tracker sends the completion when it holds both reports, in either order. It
-frees the slot when it loads the completion into its output register, since
-the waiting completion needs nothing more of the slot. Completions leave in
-the order in which stripes finish.
+frees the slot when it loads the completion into the register that drives the
+``cpl_`` port, since the waiting completion needs nothing more of the slot.
+Completions leave in the order in which stripes finish.
 
 The tracker counts a beat as it leaves the crossbar for its slice, not as it
 enters at the pins, so the solve command can never overtake the slot's last
