@@ -343,15 +343,15 @@ A register access is acknowledged at most 12 ``reg_clk`` cycles after
 ``reg_req`` rises. The request and the acknowledge each pass a two-flop
 synchronizer, the core takes two of its own cycles, and each clock's phase to
 the other adds up to a cycle. The ``registers`` run of the bench measured at
-most 5 cycles. A table access also waits for the descriptor that the mapper
-holds. The mapper maps it and issues its read requests at one a cycle (at most
-14, since a stripe is at most 16 strips wide and two are lost), or completes it
-at once, and only then serves the table access. With slots free and
-``rdreq_ready`` and ``cpl_ready`` high this takes at most 40 core cycles, so a
-table access is acknowledged within 20 ``reg_clk`` cycles, however long the
-descriptor stream lasts. The ``registers`` run measured at most 8 during a
-steady descriptor stream. While ``rdreq_ready`` or ``cpl_ready`` is low, or no
-slot is free, the table access waits as long as the mapper's descriptor.
+most 5 cycles. A permutation table access also waits for the descriptor that
+the mapper holds. The mapper maps it and issues its read requests at one a
+cycle (at most 14, since a stripe is at most 16 strips wide and two are lost),
+or completes it at once, and only then serves the table access. With slots
+free and ``rdreq_ready`` and ``cpl_ready`` high this takes at most 40 core
+cycles, so the access is acknowledged within 20 ``reg_clk`` cycles, however
+long the descriptor stream lasts. The ``registers`` run measured at most 8
+during a steady descriptor stream. While ``rdreq_ready`` or ``cpl_ready`` is
+low, or no slot is free, the access waits as long as the mapper's descriptor.
 
 Registers and tables
 --------------------

@@ -315,9 +315,10 @@ The tables are mapped directly into the register space. Each register access
 carries its address and data and can be repeated without harm. A
 permutation tile row is 64 bits and holds two register words. A write of
 one word reads the tile row, replaces that half and writes the row back. The
-mapper's read has priority on the tile port, and the register access waits
-for a free cycle and then does its read and write back to back. A spare map
-row is one register word and is written directly. The tables keep their
+mapper has priority on the tile port, and the register access waits until the
+mapper has finished the descriptor that it holds, then does its read and
+write back to back. A spare map row is one register word and is written
+directly, and its access does not wait for the mapper. The tables keep their
 contents through both resets and hold no defined value after power-up.
 
 Clocks
