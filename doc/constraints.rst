@@ -129,9 +129,9 @@ breaks its budget shows at the top as a path into or out of the block.
 Exceptions
 ----------
 
-There is no multicycle path and no false path inside one clock. Every
-exception is one of the kinds below, and each has its reason in a comment
-right above it.
+There is no multicycle path, and the only false path inside one clock is
+the slice flow's setup exception on ``scan_en``. Every exception is one of the
+kinds below, and each has its reason in a comment right above it.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +164,21 @@ right above it.
      - yes
      - yes
      - removal is left to the reset synchronizer
-   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+   * - ``set_case_analysis`` on ``test_mode``
+     - 0, in the flow and in sign-off
+     - 1
+     - its paths through the port masks never run in functional use
+   * - ``set_case_analysis`` on ``scan_en``
      - 0, sign-off only
      - 1
-     - the mode's own setting of the test ports
+     - the flow leaves it free to time and repair its paths at the core
+       period
+   * - ``set_false_path -setup`` from ``scan_en``
+     - slice flow only
+     - no
+     - only shift asks setup of ``scan_en``, and the clock gates' test
+       enables are clocked ahead of the mean arrival that its budget counts
+       from
 
 Register port crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,10 +240,11 @@ Test ports
 ~~~~~~~~~~
 
 Sign-off holds ``scan_en`` and ``test_mode`` at 0 in the functional mode and
-at 1 in shift. The flow leaves them free in the functional constraints, so the
-shift paths are timed at the core period and get their hold repair with the
-rest. ``scan_en`` then drives every scan flop and clock gate at the core
-period, which is what gives it its buffer tree.
+at 1 in shift. The functional constraints hold ``test_mode`` at 0 in the flow
+as well, and leave only ``scan_en`` free there, so its paths are timed at the
+core period (setup at the top only) and get their hold repair with the rest.
+``scan_en`` then drives every scan flop and clock gate at the core period,
+which is what gives it its buffer tree.
 
 Views of the slice
 ------------------

@@ -145,7 +145,8 @@ Scan is full, with 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits
   shifts. ``scan_en`` is also the clock gates' test enable, so every gate is
   open during shift.
 * No chain mixes clocks. One of the top's four chains is on ``reg_clk``.
-* The reset synchronizers' flops are not on any chain.
+* Every flop is on a chain except six of the top's reset synchronizer flops
+  and four of each slice's, as the interface specification (Test) lists.
 * ``test_mode`` and ``scan_en`` must be 0 in functional use.
 
 Pins

@@ -511,9 +511,11 @@ added by synthesis, is open while ``scan_en`` is 1, so each shift edge reaches
 every chain flop. Both clocks run at 10 ns in shift. Each
 slice has four chains and the top four of its own. No chain mixes clocks: the
 top's chains 0 to 2 hold its ``core_clk`` flip-flops and chain 3 holds those on
-``reg_clk``. Every flip-flop except those of the reset synchronizers is on a
-chain. A chain's flops are SDFH cells, whose
-``QN`` output inverts the data at each stage.
+``reg_clk``. Every flip-flop is on a chain except the first two stages and
+the port stage of each reset synchronizer, and the third stage of the slice's.
+The third stages of the top's two reset synchronizers and the flops of the
+register port's handshake synchronizers are on chains. A chain's flops are
+SDFH cells, whose ``QN`` output inverts the data at each stage.
 
 Slice ports
 -----------

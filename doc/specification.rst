@@ -452,10 +452,15 @@ clears on read.
 Test
 ----
 
-Scan is full. All flip-flops except those of the reset synchronizers are scan
-flops. ASAP7's only scan flop, ``SDFH``, has a ``QN`` output and no asynchronous
-reset. A chain therefore inverts at each stage, and each functional register
-uses a synchronous reset. ``test_mode`` holds the synchronized resets released,
+Scan is full. ASAP7's only scan flop, ``SDFH``, has a ``QN`` output and no
+asynchronous reset. A chain therefore inverts at each stage, and each
+functional register uses a synchronous reset. Every flip-flop is a scan flop
+on a chain except the first two stages and the port stage of each reset
+synchronizer, which clear asynchronously, and the third stage of the slice's
+synchronizer, which the slice's flow keeps off its chains with the other
+three. The third stages of the top's two reset synchronizers (``u_core_reset``
+and ``u_reg_reset``) are on the top's chains, and so are both flops of each
+handshake synchronizer. ``test_mode`` holds the synchronized resets released,
 and the raw reset pins have no effect during test.
 
 There are 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits 3:0 are
@@ -470,8 +475,9 @@ A chain is cut from the placed flops and stitched once they are placed. In a
 slice, the flops behind one clock gate follow one another. At the top the
 chains cross the branches of 16 gates, so once the clock tree stands, each
 chain's inner flops are put in order of falling clock arrival, leaf by leaf.
-A scan input then never comes from a flop clocked later than its own, and a
-link between two leaves needs no hold buffer.
+Apart from the links at the chain's two ends, a scan input then comes from a
+flop clocked no earlier than its own, and a link between two leaves needs no
+hold buffer.
 
 Floorplan
 ---------
