@@ -250,7 +250,7 @@ which the port accepts it is dropped and counted in ``DROPPED``, even if the
 slot is admitted again before the beat would have reached its slice. This
 happens only to beats of reads issued before a core reset. While no slot is
 busy, ``rdataN_ready`` stays low until a beat is offered, and the beat is
-taken two cycles after it is first offered.
+taken at the third rising edge of ``core_clk`` at which its valid is high.
 
 Spare writes
 ~~~~~~~~~~~~
@@ -343,15 +343,15 @@ A register access is acknowledged at most 12 ``reg_clk`` cycles after
 ``reg_req`` rises. The request and the acknowledge each pass a two-flop
 synchronizer, the core takes two of its own cycles, and each clock's phase to
 the other adds up to a cycle. The ``registers`` run of the bench measured at
-most 5 cycles. A table access also waits for the descriptor that the mapper
-holds. The mapper maps it and issues its read requests at one a cycle (at most
-14, since a stripe is at most 16 strips wide and two are lost), or completes it
-at once, and only then serves the table access. With slots free and
-``rdreq_ready`` and ``cpl_ready`` high this takes at most 40 core cycles, so a
-table access is acknowledged within 20 ``reg_clk`` cycles, however long the
-descriptor stream lasts. The ``registers`` run measured at most 8 during a
-steady descriptor stream. While ``rdreq_ready`` or ``cpl_ready`` is low, or no
-slot is free, the table access waits as long as the mapper's descriptor.
+most 5 cycles. A permutation table access also waits for the descriptor that
+the mapper holds. The mapper maps it and issues its read requests at one a
+cycle (at most 14, since a stripe is at most 16 strips wide and two are lost),
+or completes it at once, and only then serves the table access. With slots
+free and ``rdreq_ready`` and ``cpl_ready`` high this takes at most 40 core
+cycles, so the access is acknowledged within 20 ``reg_clk`` cycles, however
+long the descriptor stream lasts. The ``registers`` run measured at most 8
+during a steady descriptor stream. While ``rdreq_ready`` or ``cpl_ready`` is
+low, or no slot is free, the access waits as long as the mapper's descriptor.
 
 Registers and tables
 --------------------
@@ -372,7 +372,10 @@ addresses read 0 and ignore writes.
      - ``CTRL``
      - rw
      - 0
-     - bit 0 ``enable``: the engine accepts descriptors and admits stripes
+     - bit 0 ``enable``: the engine accepts descriptors and admits stripes.
+       While ``enable`` is 0, queued descriptors wait unmapped, and a
+       descriptor that the mapper holds completes if its status is ``none``
+       or ``error`` and otherwise waits to be admitted.
    * - 0x001
      - ``WIDTH``
      - rw
@@ -447,8 +450,10 @@ Where requests meet
        out whole
    * - a table access and a spare path read of a spare map
      - the spare path's read goes first; the register access waits
-   * - a write to ``CTRL`` or ``WIDTH`` and a descriptor in the same cycle
+   * - a write to ``CTRL`` and a descriptor in the same cycle
      - the descriptor sees the old value
+   * - a write to ``WIDTH`` and a descriptor in the same cycle
+     - the stripe is mapped and rebuilt with the new width
    * - a register access while the core domain is in reset
      - ``reg_ack`` stays low and the access waits; it is carried out once the
        core has left reset
@@ -506,9 +511,11 @@ added by synthesis, is open while ``scan_en`` is 1, so each shift edge reaches
 every chain flop. Both clocks run at 10 ns in shift. Each
 slice has four chains and the top four of its own. No chain mixes clocks: the
 top's chains 0 to 2 hold its ``core_clk`` flip-flops and chain 3 holds those on
-``reg_clk``. Every flip-flop except those of the reset synchronizers is on a
-chain. A chain's flops are SDFH cells, whose
-``QN`` output inverts the data at each stage.
+``reg_clk``. Every flip-flop is on a chain except the first two stages and
+the port stage of each reset synchronizer, and the third stage of the slice's.
+The third stages of the top's two reset synchronizers and the flops of the
+register port's handshake synchronizers are on chains. A chain's flops are
+SDFH cells, whose ``QN`` output inverts the data at each stage.
 
 Slice ports
 -----------

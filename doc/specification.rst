@@ -153,9 +153,9 @@ drive and strip address. It reports to the tracker when the slot's last drain
 beat (``drain_last``) has been accepted at the spare port. The slice reports
 the slot on its done channel once its last drain beat has left the slice. The
 tracker sends the completion when it holds both reports, in either order. It
-frees the slot when it loads the completion into its output register, since
-the waiting completion needs nothing more of the slot. Completions leave in
-the order in which stripes finish.
+frees the slot when it loads the completion into the register that drives the
+``cpl_`` port, since the waiting completion needs nothing more of the slot.
+Completions leave in the order in which stripes finish.
 
 The tracker counts a beat as it leaves the crossbar for its slice, not as it
 enters at the pins, so the solve command can never overtake the slot's last
@@ -315,9 +315,10 @@ The tables are mapped directly into the register space. Each register access
 carries its address and data and can be repeated without harm. A
 permutation tile row is 64 bits and holds two register words. A write of
 one word reads the tile row, replaces that half and writes the row back. The
-mapper's read has priority on the tile port, and the register access waits
-for a free cycle and then does its read and write back to back. A spare map
-row is one register word and is written directly. The tables keep their
+mapper has priority on the tile port, and the register access waits until the
+mapper has finished the descriptor that it holds, then does its read and
+write back to back. A spare map row is one register word and is written
+directly, and its access does not wait for the mapper. The tables keep their
 contents through both resets and hold no defined value after power-up.
 
 Clocks
@@ -451,10 +452,15 @@ clears on read.
 Test
 ----
 
-Scan is full. All flip-flops except those of the reset synchronizers are scan
-flops. ASAP7's only scan flop, ``SDFH``, has a ``QN`` output and no asynchronous
-reset. A chain therefore inverts at each stage, and each functional register
-uses a synchronous reset. ``test_mode`` holds the synchronized resets released,
+Scan is full. ASAP7's only scan flop, ``SDFH``, has a ``QN`` output and no
+asynchronous reset. A chain therefore inverts at each stage, and each
+functional register uses a synchronous reset. Every flip-flop is a scan flop
+on a chain except the first two stages and the port stage of each reset
+synchronizer, which clear asynchronously, and the third stage of the slice's
+synchronizer, which the slice's flow keeps off its chains with the other
+three. The third stages of the top's two reset synchronizers (``u_core_reset``
+and ``u_reg_reset``) are on the top's chains, and so are both flops of each
+handshake synchronizer. ``test_mode`` holds the synchronized resets released,
 and the raw reset pins have no effect during test.
 
 There are 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits 3:0 are
@@ -469,8 +475,9 @@ A chain is cut from the placed flops and stitched once they are placed. In a
 slice, the flops behind one clock gate follow one another. At the top the
 chains cross the branches of 16 gates, so once the clock tree stands, each
 chain's inner flops are put in order of falling clock arrival, leaf by leaf.
-A scan input then never comes from a flop clocked later than its own, and a
-link between two leaves needs no hold buffer.
+Apart from the links at the chain's two ends, a scan input then comes from a
+flop clocked no earlier than its own, and a link between two leaves needs no
+hold buffer.
 
 Floorplan
 ---------
