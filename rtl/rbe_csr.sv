@@ -54,6 +54,8 @@ module rbe_csr (
   logic [1:0]  settle;
   logic        fresh;
   logic        table_wait;
+  logic        table_abandoned;
+  logic        table_start;
   logic        start;
   logic        is_map;
   logic        is_perm;
@@ -84,9 +86,10 @@ module rbe_csr (
   end
 
   // address decode
-  assign start   = req_sync & !ack_level & !table_wait;
-  assign is_map  = (held_addr[11:9] == 3'b010);
-  assign is_perm = held_addr[11];
+  assign is_map      = (held_addr[11:9] == 3'b010);
+  assign is_perm     = held_addr[11];
+  assign start       = req_sync & !ack_level & !(table_wait & (is_map | is_perm));
+  assign table_start = start & (is_map | is_perm);
 
   always_comb begin
     case (held_addr)
@@ -102,32 +105,43 @@ module rbe_csr (
   // handshake and table requests
   always_ff @(posedge core_clk) begin
     if (!rst_sync_n) begin
-      ack_level  <= 1'b0;
-      table_wait <= 1'b0;
-      perm_req   <= 1'b0;
-      map_req    <= 1'b0;
+      ack_level       <= 1'b0;
+      table_wait      <= 1'b0;
+      table_abandoned <= 1'b0;
+      perm_req        <= 1'b0;
+      map_req         <= 1'b0;
     end else begin
       if (!req_sync) begin
         ack_level <= 1'b0;
-      end else if (start && !is_map && !is_perm) begin
+      end else if (start && !table_start) begin
         ack_level <= 1'b1;
-      end else if (table_wait && (perm_done || map_done)) begin
+      end else if (table_wait && !table_abandoned && (perm_done || map_done)) begin
         ack_level <= 1'b1;
       end
 
-      if (start && (is_map || is_perm)) begin
+      if (table_start) begin
         table_wait <= 1'b1;
       end else if (perm_done || map_done) begin
         table_wait <= 1'b0;
       end
 
-      if (start && is_perm) begin
+      // A register port reset can drop the request of a table access that
+      // the mapper or the spare path may already be serving. The access is
+      // finished there but not acknowledged, and register accesses go on
+      // meanwhile.
+      if (perm_done || map_done) begin
+        table_abandoned <= 1'b0;
+      end else if (table_wait && !req_sync) begin
+        table_abandoned <= 1'b1;
+      end
+
+      if (table_start && is_perm) begin
         perm_req <= 1'b1;
       end else if (perm_done) begin
         perm_req <= 1'b0;
       end
 
-      if (start && is_map) begin
+      if (table_start && is_map) begin
         map_req <= 1'b1;
       end else if (map_done) begin
         map_req <= 1'b0;
@@ -135,9 +149,9 @@ module rbe_csr (
     end
   end
 
-  // table request words
+  // table request words, held until the access is done
   always_ff @(posedge core_clk) begin
-    if (start) begin
+    if (table_start) begin
       perm_write <= held_write;
       perm_row   <= held_addr[10:3];
       perm_word  <= held_addr[2:0];
@@ -151,11 +165,11 @@ module rbe_csr (
 
   // read data held for the register side
   always_ff @(posedge core_clk) begin
-    if (start && !is_map && !is_perm) begin
+    if (start && !table_start) begin
       core_rdata <= register_value;
-    end else if (table_wait && perm_done) begin
+    end else if (table_wait && !table_abandoned && perm_done) begin
       core_rdata <= perm_rdata;
-    end else if (table_wait && map_done) begin
+    end else if (table_wait && !table_abandoned && map_done) begin
       core_rdata <= map_rdata;
     end
   end

@@ -3,7 +3,8 @@
 // below the width with the failed drives. The result is either a completion
 // (none or error) or a stripe to admit, whose row stays here while the read
 // requests are issued. Register accesses to the tiles run between
-// descriptors, and a 32-bit write is a read-modify-write of the 64-bit word.
+// descriptors, or while a stripe waits for admission with the engine
+// disabled, and a 32-bit write is a read-modify-write of the 64-bit word.
 module rbe_mapper (
   input  logic         core_clk,
   input  logic         rst_sync_n,
@@ -65,6 +66,7 @@ module rbe_mapper (
   } state_t;
 
   state_t       state;
+  logic         holding;
   logic         start_descriptor;
   logic         start_table;
   logic [7:0]   fail_a;
@@ -84,8 +86,11 @@ module rbe_mapper (
   logic         width_bad;
   logic         count_bad;
 
-  // a waiting table access goes before the next descriptor
-  assign start_table      = (state == IDLE) & perm_req;
+  // A waiting table access goes before the next descriptor. It also runs
+  // while a mapped stripe waits with the engine disabled, which can last
+  // until software writes CTRL, and that write may queue behind the access.
+  // The stripe keeps the row it has read and is offered again afterwards.
+  assign start_table      = ((state == IDLE) | (admit_valid & !enable)) & perm_req;
   assign start_descriptor = (state == IDLE) & head_valid & enable & !perm_req;
   assign head_pop         = start_descriptor;
   assign busy             = (state != IDLE);
@@ -109,7 +114,9 @@ module rbe_mapper (
         COMPARE:       state <= CLASSIFY;
         CLASSIFY:      state <= OFFER;
         OFFER: begin
-          if (admit_fire) begin
+          if (start_table) begin
+            state <= TABLE_READ;
+          end else if (admit_fire) begin
             state <= ISSUE;
           end else if (early_fire) begin
             state <= IDLE;
@@ -123,9 +130,18 @@ module rbe_mapper (
         TABLE_READ:    state <= TABLE_CAPTURE;
         TABLE_CAPTURE: state <= perm_write ? TABLE_WRITE : TABLE_DONE;
         TABLE_WRITE:   state <= TABLE_DONE;
-        TABLE_DONE:    state <= IDLE;
+        TABLE_DONE:    state <= holding ? OFFER : IDLE;
         default:       state <= IDLE;
       endcase
+    end
+  end
+
+  // a stripe held across a table access
+  always_ff @(posedge core_clk) begin
+    if (!rst_sync_n) begin
+      holding <= 1'b0;
+    end else if (start_table) begin
+      holding <= (state == OFFER);
     end
   end
 

@@ -28,6 +28,7 @@ module rbe_reg_port (
 
   logic ack_sync;
   logic alive_sync;
+  logic alive_held;
   logic ack_reg;
   logic start;
   logic finish;
@@ -47,16 +48,23 @@ module rbe_reg_port (
     .sync_out (alive_sync)
   );
 
+  // An acknowledge is taken only while the core is seen alive, and reg_ack is
+  // masked by the same level a cycle later. A taken acknowledge then reaches
+  // the host even when a core reset follows, and one cut by the reset is left
+  // waiting, so the core carries the access out again afterwards.
   assign start       = reg_req & !req_level & !ack_reg & !ack_sync;
-  assign finish      = req_level & ack_sync;
+  assign finish      = req_level & ack_sync & alive_sync;
   assign release_ack = ack_reg & !reg_req & !ack_sync;
 
   // handshake state
   always_ff @(posedge reg_clk) begin
     if (!rst_sync_n) begin
-      req_level <= 1'b0;
-      ack_reg   <= 1'b0;
+      req_level  <= 1'b0;
+      ack_reg    <= 1'b0;
+      alive_held <= 1'b0;
     end else begin
+      alive_held <= alive_sync;
+
       if (start) begin
         req_level <= 1'b1;
       end else if (finish) begin
@@ -87,6 +95,6 @@ module rbe_reg_port (
     end
   end
 
-  assign reg_ack = ack_reg & rst_port_n & alive_sync;
+  assign reg_ack = ack_reg & rst_port_n & alive_held;
 
 endmodule

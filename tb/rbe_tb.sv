@@ -2851,6 +2851,319 @@ module rbe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // register port across resets
+
+  // The acknowledge of an access carried out just before a core reset is
+  // taken on reg_clk only while both stages of the alive synchronizer and the
+  // register behind them still read high, which bounds how long after
+  // core_rst_n falls such an acknowledge can rise.
+  localparam int RESET_ACK_LIMIT = 3;
+  localparam real REG_PERIOD_NS = 5.0;
+
+  task automatic manual_request(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    reg_drive_point();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+  endtask
+
+  // reg_ack seen at a reg_clk edge, timed from that edge
+  task automatic manual_acknowledge(input int limit, input string what, output realtime ack_time);
+    ack_time = -1.0;
+    for (int waited = 0; ack_time < 0.0; waited++) begin
+      @(posedge reg_clk);
+      #(0.5);
+      if (reg_ack === 1'b1) begin
+        ack_time = $realtime - 0.5;
+      end else if (waited > limit) begin
+        fail($sformatf("%s not acknowledged in %0d reg_clk cycles", what, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic manual_release();
+    reg_drive_point();
+    reg_req = 1'b0;
+    for (int waited = 0; reg_ack !== 1'b0; waited++) begin
+      if (waited > 20) begin
+        fail("reg_ack stays high after reg_req fell");
+        finish_run();
+      end
+      reg_drive_point();
+    end
+  endtask
+
+  // A WIDTH write with a core reset coming while it is carried out and
+  // acknowledged. An acknowledge after the reset must mean the write was
+  // done after it.
+  task automatic reset_across_acknowledge();
+    realtime fall_time;
+    realtime ack_time;
+    realtime latest_undone;
+    int undone;
+    int repeated;
+    logic [31:0] value;
+    latest_undone = -1.0;
+    undone = 0;
+    repeated = 0;
+    for (int trial = 0; trial < count_of(64); trial++) begin
+      set_width(16);
+      manual_request(1'b1, ADDR_WIDTH, 32'd9);
+      fork
+        begin
+          #(6.0 + 0.25 * trial);
+          core_rst_n = 1'b0;
+          fall_time = $realtime;
+          core_reset_bench_state();
+          wait_cycles(test_range(20, 40));
+          release_core_reset();
+        end
+        begin
+          manual_acknowledge(100, "WIDTH write across a core reset", ack_time);
+        end
+      join
+      manual_release();
+      reg_read_word(ADDR_WIDTH, value);
+      shadow_width = value[4:0];
+      if (value == 32'd16) begin
+        if (ack_time > fall_time) begin
+          undone++;
+          if (ack_time - fall_time > latest_undone) latest_undone = ack_time - fall_time;
+        end
+        if (ack_time - fall_time > RESET_ACK_LIMIT * REG_PERIOD_NS) begin
+          fail($sformatf("WIDTH write acknowledged %0.2f ns after core_rst_n fell was undone by the reset",
+                         ack_time - fall_time));
+        end
+      end else if (value == 32'd9) begin
+        if (ack_time > fall_time) repeated++;
+      end else begin
+        fail($sformatf("WIDTH reads %0d after a write of 9 across a core reset", value));
+      end
+    end
+    $display("core_reset: %0d WIDTH writes undone and acknowledged after core_rst_n fell, the latest %0.2f ns after it; %0d carried out again after the reset",
+             undone, latest_undone, repeated);
+    if (undone == 0 || repeated == 0) begin
+      fail("bench: the WIDTH writes did not meet the core reset in both ways");
+    end
+  endtask
+
+  // A CTRL write that sets enable, with reg_req rising near the release of
+  // core_rst_n
+  task automatic enable_write_at_release();
+    realtime release_time;
+    realtime request_time;
+    realtime ack_time;
+    real offset;
+    real latest_ignored;
+    real earliest_enabled;
+    logic [31:0] value;
+    latest_ignored = -100.0;
+    earliest_enabled = 100.0;
+    for (int trial = 0; trial < count_of(56); trial++) begin
+      assert_core_reset();
+      wait_cycles(6);
+      reg_drive_point();
+      enable_known = 1'b0;
+      fork
+        begin
+          #(2.0 * REG_PERIOD_NS - (-7.0 + 0.25 * trial));
+          core_rst_n = 1'b1;
+          release_time = $realtime;
+        end
+        begin
+          reg_drive_point();
+          manual_request(1'b1, ADDR_CTRL, 32'h1);
+          request_time = $realtime;
+        end
+      join
+      manual_acknowledge(100, "CTRL write at the end of a core reset", ack_time);
+      manual_release();
+      reg_read_word(ADDR_CTRL, value);
+      shadow_enable = value[0];
+      enable_known = 1'b1;
+      offset = request_time - release_time;
+      if (value[0]) begin
+        if (offset < earliest_enabled) earliest_enabled = offset;
+      end else if (offset > latest_ignored) begin
+        latest_ignored = offset;
+      end
+      if (value[0] && offset < -REG_PERIOD_NS / 2.0) begin
+        fail($sformatf("CTRL write with reg_req %0.2f ns before the core reset's release enabled the engine",
+                       -offset));
+      end
+      if (!value[0] && offset > 4.0 * core_period_ns) begin
+        fail($sformatf("CTRL write with reg_req %0.2f ns after the core reset's release did not enable the engine",
+                       offset));
+      end
+    end
+    $display("core_reset: CTRL writes with reg_req from %0.2f ns after the release enabled the engine, to %0.2f ns ignored",
+             earliest_enabled, latest_ignored);
+    if (latest_ignored < -REG_PERIOD_NS || earliest_enabled > 4.0 * core_period_ns) begin
+      fail("bench: the CTRL writes did not cover both outcomes");
+    end
+  endtask
+
+  // A permutation table write waits behind the mapper's descriptor while
+  // rdreq_ready is low, and reg_rst_n cuts it. The accesses after the release
+  // are served as asked and the cut word is old or new.
+  task automatic table_access_across_reg_reset();
+    int row;
+    logic [11:0] address_cut;
+    logic [11:0] address_next;
+    logic [31:0] old_cut;
+    logic [31:0] new_cut;
+    logic [31:0] value;
+    realtime ack_time;
+    setup_rows(4);
+    set_width(8);
+    for (int attempt = 0; attempt < count_of(3); attempt++) begin
+      row = spare_row();
+      address_cut = 12'h800 + 12'(8 * row + test_range(0, 7));
+      address_next = 12'h800 + 12'(8 * (row + 1) + test_range(0, 7));
+      old_cut = test_random();
+      new_cut = ~old_cut;
+      reg_write_word(address_cut, old_cut);
+      reg_write_word(address_next, test_random());
+      set_enable(1'b1);
+      drive_mode = MODE_INORDER;
+      rdreq_ready_percent = 0;
+      for (int i = 0; i < count_of(3); i++) begin
+        send(loss_stripe(random_row(), 8, rebuild_kind(), POLICY_ASCENDING));
+      end
+      for (int waited = 0; rdreq_valid !== 1'b1; waited++) begin
+        if (waited > 200) begin
+          fail("bench: no read request while the descriptors wait");
+          finish_run();
+        end
+        wait_cycles(1);
+      end
+
+      manual_request(1'b1, address_cut, new_cut);
+      wait_cycles(test_range(20, 200));
+      if (reg_ack !== 1'b0) begin
+        fail("bench: the table write did not wait for the mapper");
+      end
+      #(0.6);
+      reg_rst_n = 1'b0;
+      #(0.3);
+      reg_req = 1'b0;
+      repeat (test_range(4, 8)) reg_drive_point();
+      reg_rst_n = 1'b1;
+
+      // the first access after the release, with the mapper still held
+      if (attempt == 0) begin
+        fork
+          check_register(address_next);
+          begin
+            wait_cycles(test_range(100, 300));
+            rdreq_ready_percent = 100;
+          end
+        join
+      end else begin
+        if (attempt == 1) begin
+          check_register(ADDR_CTRL);
+        end else begin
+          check_status();
+        end
+        if (agent_cycles > REGISTER_ACCESS_LIMIT) begin
+          fail($sformatf("first register access after reg_rst_n took %0d reg_clk cycles", agent_cycles));
+        end
+        fork
+          reg_write_word(address_next, test_random());
+          begin
+            wait_cycles(test_range(100, 300));
+            rdreq_ready_percent = 100;
+          end
+        join
+        check_register(address_next);
+      end
+
+      reg_read_word(address_cut, value);
+      if (value !== old_cut && value !== new_cut) begin
+        fail($sformatf("table word written across reg_rst_n reads %h, expected %h or %h", value, old_cut,
+                       new_cut));
+      end
+      shadow_perm[address_cut[10:0]] = value;
+      wait_quiet(20000, "stripes after the register port reset");
+    end
+    set_enable(1'b0);
+  endtask
+
+  // Every slot busy with its data held, one rebuilt stripe in the mapper and
+  // one queued, then CTRL written 0 and the slots drained. A table access
+  // must not wait for the stripe that cannot be admitted.
+  task automatic table_access_while_disabled();
+    int first;
+    int done;
+    int row;
+    int limit;
+    logic [11:0] address;
+    setup_rows(8);
+    set_width(8);
+    set_enable(1'b1);
+    drive_mode = MODE_HOLD;
+    first = stripe_count;
+    for (int i = 0; i < count_of(66); i++) begin
+      send(loss_stripe(random_row(), 8, rebuild_kind(), POLICY_ASCENDING));
+    end
+    for (int waited = 0; desc_queue.size() > 0 || (desc_valid && !desc_taken); waited++) begin
+      if (waited > 20000) begin
+        fail("bench: the descriptors were not taken");
+        finish_run();
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+    set_enable(1'b0);
+    drive_mode = MODE_INORDER;
+    done = 0;
+    for (int waited = 0; done < 64; waited++) begin
+      if (waited > 40000) begin
+        fail("bench: the stripes in the slots did not complete");
+        finish_run();
+      end
+      wait_cycles(1);
+      done = 0;
+      for (int i = first; i < stripe_count; i++) begin
+        if (stripe_state[i] == STATE_COMPLETED) done++;
+      end
+    end
+    if (done != 64) begin
+      fail($sformatf("%0d stripes completed with the engine disabled, expected 64", done));
+    end
+    wait_cycles(50);
+
+    row = spare_row();
+    address = 12'h800 + 12'(8 * row + test_range(0, 7));
+    limit = register_limit;
+    register_limit = 400;
+    reg_write_word(address, test_random());
+    if (agent_cycles > TABLE_ACCESS_LIMIT) begin
+      fail($sformatf("table write with the engine disabled took %0d reg_clk cycles, limit %0d", agent_cycles,
+                     TABLE_ACCESS_LIMIT));
+    end
+    check_register(address);
+    if (agent_cycles > TABLE_ACCESS_LIMIT) begin
+      fail($sformatf("table read with the engine disabled took %0d reg_clk cycles, limit %0d", agent_cycles,
+                     TABLE_ACCESS_LIMIT));
+    end
+    $display("registers: table accesses with the engine disabled and a stripe held acknowledged in %0d reg_clk cycles",
+             agent_cycles);
+    register_limit = limit;
+
+    set_enable(1'b1);
+    wait_quiet(20000, "the stripes held while the engine was disabled");
+    for (int i = first; i < stripe_count; i++) begin
+      if (stripe_state[i] != STATE_COMPLETED) begin
+        fail($sformatf("stripe %h did not complete once the engine was enabled again", stripe_number[i]));
+      end
+    end
+    set_enable(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
   // sequence
 
   function automatic int name_hash(input string name);
@@ -2912,9 +3225,19 @@ module rbe_tb;
       "crossing": run_crossing();
       "stream_drain": run_stream_drain();
       "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "registers": run_registers();
+      "core_reset": begin
+        reset_across_acknowledge();
+        enable_write_at_release();
+        run_core_reset();
+      end
+      "reg_reset": begin
+        table_access_across_reg_reset();
+        run_reg_reset();
+      end
+      "registers": begin
+        table_access_while_disabled();
+        run_registers();
+      end
       "outcomes": run_outcomes();
       "random": run_random();
       default: begin
