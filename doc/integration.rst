@@ -100,9 +100,13 @@ After a core reset the descriptors that were queued or in flight have been
 dropped, and reads issued before the reset may still return. Software must
 let the drive side finish or abort those reads first, then rewrite ``WIDTH``
 if needed and set ``CTRL.enable`` with a new access, and then resubmit the
-dropped descriptors. A ``CTRL`` write that was already in flight across the
-reset cannot enable the engine. Beats that still arrive for a slot that is not
-busy are dropped and counted in ``DROPPED``.
+dropped descriptors. A new access is one whose ``reg_req`` rises more than
+four ``core_clk`` cycles after the release of ``core_rst_n``, since an earlier
+``CTRL`` write, including every one in flight across the reset, may leave the
+engine disabled. A ``CTRL`` or ``WIDTH`` write acknowledged within three
+``reg_clk`` cycles after the assertion may have been undone by the reset, so
+software that cannot rule this out reads the register back. Beats that still
+arrive for a slot that is not busy are dropped and counted in ``DROPPED``.
 
 A register port reset needs no action beyond repeating an access whose
 acknowledge was not seen. Every access is idempotent.

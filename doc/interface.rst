@@ -343,15 +343,18 @@ A register access is acknowledged at most 12 ``reg_clk`` cycles after
 ``reg_req`` rises. The request and the acknowledge each pass a two-flop
 synchronizer, the core takes two of its own cycles, and each clock's phase to
 the other adds up to a cycle. The ``registers`` run of the bench measured at
-most 5 cycles. A table access also waits for the descriptor that the mapper
-holds. The mapper maps it and issues its read requests at one a cycle (at most
-14, since a stripe is at most 16 strips wide and two are lost), or completes it
-at once, and only then serves the table access. With slots free and
-``rdreq_ready`` and ``cpl_ready`` high this takes at most 40 core cycles, so a
-table access is acknowledged within 20 ``reg_clk`` cycles, however long the
-descriptor stream lasts. The ``registers`` run measured at most 8 during a
-steady descriptor stream. While ``rdreq_ready`` or ``cpl_ready`` is low, or no
-slot is free, the table access waits as long as the mapper's descriptor.
+most 5 cycles. A permutation table access also waits for the descriptor that
+the mapper holds. The mapper maps it and issues its read requests at one a
+cycle (at most 14, since a stripe is at most 16 strips wide and two are lost),
+or completes it at once, and only then serves the table access. With slots
+free and ``rdreq_ready`` and ``cpl_ready`` high this takes at most 40 core
+cycles, so a table access is acknowledged within 20 ``reg_clk`` cycles,
+however long the descriptor stream lasts. The ``registers`` run measured at
+most 8 during a steady descriptor stream. While ``rdreq_ready`` or
+``cpl_ready`` is low, or no slot is free, the table access waits as long as
+the mapper's descriptor. The exception is a stripe that waits for admission
+while ``CTRL.enable`` is 0, which holds up the access only until the stripe is
+mapped.
 
 Registers and tables
 --------------------
@@ -444,7 +447,9 @@ Where requests meet
      - the mapper finishes the descriptor it holds (until the stripe is
        admitted and its reads are issued, or it completes at once); a waiting
        register access then goes before the next descriptor and is carried
-       out whole
+       out whole. While ``CTRL.enable`` is 0, the access also goes ahead of a
+       mapped stripe that waits for admission, and the stripe keeps the row it
+       has read.
    * - a table access and a spare path read of a spare map
      - the spare path's read goes first; the register access waits
    * - a write to ``CTRL`` or ``WIDTH`` and a descriptor in the same cycle
@@ -480,11 +485,19 @@ Core reset (``core_rst_n``)
   completion. No transfer completes at a core port at any edge that comes one
   ``core_clk`` period or more after ``core_rst_n`` falls, until the core domain
   has left reset, about three cycles after the release. At an edge less than a
-  period after the fall, a transfer may still complete. The registers return to their reset values, so ``CTRL.enable``
-  is 0. The tables keep their contents. A register access in flight waits and
-  is carried out after the reset. If that access is a write of ``CTRL``, its
-  ``enable`` bit is ignored: only an access that starts after the core has left
-  reset can enable the engine.
+  period after the fall, a transfer may still complete. The registers return
+  to their reset values, so ``CTRL.enable`` is 0. The tables keep their
+  contents. A register access in flight waits and is carried out after the
+  reset. If that access is a write of ``CTRL``, its ``enable`` bit is ignored.
+  A ``CTRL`` write whose ``reg_req`` rises from half a ``reg_clk`` period
+  before the release of ``core_rst_n`` to four ``core_clk`` cycles after it may
+  or may not enable the engine, and one that rises later does.
+
+  An acknowledge can already be crossing to the register side when the reset
+  comes. An access acknowledged within 3 ``reg_clk`` cycles after
+  ``core_rst_n`` falls may have been carried out before the reset, which then
+  undoes a write of ``CTRL`` or ``WIDTH``. An access acknowledged later was
+  carried out after the reset.
 
   Reads issued before the reset may still return. Software must let the drive
   side finish or abort them before it sets ``CTRL.enable`` again. Beats that
@@ -495,7 +508,9 @@ Register port reset (``reg_rst_n``)
   ``reg_clk`` period. The core keeps
   running, and the tables and registers keep their contents. An access in
   flight when ``reg_rst_n`` is asserted is either carried out once or not at
-  all. The first access after the release is served normally.
+  all. The first access after the release is served normally. If the access
+  in flight was to a table, the core still finishes it, and a table access
+  after the release waits for that as well.
 
 Test
 ----

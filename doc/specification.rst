@@ -316,7 +316,11 @@ carries its address and data and can be repeated without harm. A
 permutation tile row is 64 bits and holds two register words. A write of
 one word reads the tile row, replaces that half and writes the row back. The
 mapper's read has priority on the tile port, and the register access waits
-for a free cycle and then does its read and write back to back. A spare map
+for a free cycle and then does its read and write back to back. While the
+engine is disabled, a mapped stripe cannot be admitted, and the ``CTRL`` write
+that would admit it queues behind the table access. The access therefore runs
+ahead of such a stripe, which keeps the row it has read and is offered again
+afterwards. A spare map
 row is one register word and is written directly. The tables keep their
 contents through both resets and hold no defined value after power-up.
 
@@ -447,6 +451,20 @@ of either side returns its half to idle, and the handshake cannot fall out of
 step (DR4). An access in flight during a core reset waits and is carried out
 once the core has left reset. Accesses are idempotent, and no register
 clears on read.
+
+Each side must also cope with an access that the other side's reset cuts.
+The register side takes an acknowledge only while its synchronized copy of
+the core's reset shows the core running, and masks ``reg_ack`` with that level
+one cycle later. An acknowledge that is crossing when the core reset comes is
+then either shown to the host or dropped, and a dropped one leaves the access
+waiting, so the core carries it out again after the reset. The copy falls two
+``reg_clk`` edges after the core's synchronized reset, which falls at the
+first ``core_clk`` edge after ``core_rst_n``, so an acknowledge can rise at
+most 10.9 ns (under three ``reg_clk`` cycles) after the assertion. On the core
+side, a register port reset removes the request of a table
+access that the mapper or the spare path may already be serving. The access
+is then finished without an acknowledge, and register accesses go on
+meanwhile, so the next access is served with its own data.
 
 Test
 ----
@@ -1035,9 +1053,13 @@ interface specification states each as a rule at the ports.
   sees the completion can read the rebuilt strips (DR16).
 * The reset assertion is synchronized for registers and gate enables, and
   the raw reset only masks the ports' ready and valid (DR18).
-* The ``enable`` bit of a ``CTRL`` write that is pending when the core leaves
-  reset is ignored. Only an access that starts after the reset can enable the
-  engine, so software enables it after old reads have finished (DR19).
+* The ``enable`` bit of a ``CTRL`` write is ignored when its request is
+  already in the core's request synchronizer as the core leaves reset. That
+  covers every write in flight across the reset and every one whose
+  ``reg_req`` rises more than half a ``reg_clk`` period before the release.
+  Writes started from then to four ``core_clk`` cycles after the release may
+  go either way, so software enables the engine with a later access, after old
+  reads have finished (DR19).
 * Lost strips are ordered by position. The lower lost position is the first
   lost strip and uses spare map 0, and a single lost strip always uses map 0,
   whichever failed drive held it (DR20).
@@ -1241,10 +1263,13 @@ stream_drain      one strip in order at one beat per cycle, and drains while
 backpressure      back-pressure on every output, spare ready held low across
                   a slice's last drain
 core_reset        core reset alone in mid-traffic, old beats returning, an
-                  access in the first cycle after the reset
+                  access in the first cycle after the reset, and register
+                  writes swept across the assertion and the release
 reg_reset         register port reset alone in mid-traffic, with an access in
-                  flight and one in the first cycle after the reset
-registers         register and table access during traffic
+                  flight and one in the first cycle after the reset, and a
+                  table access cut while it waits for the mapper
+registers         register and table access during traffic, and while the
+                  engine is disabled with a stripe waiting for admission
 outcomes          status ``none`` and ``error``, failed drives in either order
 random            random widths, losses, streams, beat order and back-pressure
 ================  =============================================================

@@ -86,10 +86,10 @@ module rbe_mapper (
   logic         width_bad;
   logic         count_bad;
 
-  // A waiting table access goes before the next descriptor. It also runs
-  // while a mapped stripe waits with the engine disabled, which can last
-  // until software writes CTRL, and that write may queue behind the access.
-  // The stripe keeps the row it has read and is offered again afterwards.
+  // A waiting table access goes before the next descriptor. With the engine
+  // disabled it also goes ahead of a stripe waiting in OFFER, because the
+  // CTRL write that would admit the stripe can be queued behind the access.
+  // The stripe keeps its row and is offered again afterwards.
   assign start_table      = ((state == IDLE) | (admit_valid & !enable)) & perm_req;
   assign start_descriptor = (state == IDLE) & head_valid & enable & !perm_req;
   assign head_pop         = start_descriptor;

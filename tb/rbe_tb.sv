@@ -2853,10 +2853,10 @@ module rbe_tb;
   // ------------------------------------------------------------------
   // register port across resets
 
-  // The acknowledge of an access carried out just before a core reset is
-  // taken on reg_clk only while both stages of the alive synchronizer and the
-  // register behind them still read high, which bounds how long after
-  // core_rst_n falls such an acknowledge can rise.
+  // The register side takes an acknowledge only while its synchronized copy
+  // of the core's reset reads released. That copy falls two reg_clk edges
+  // after the core's, which falls at the first core_clk edge after
+  // core_rst_n, so an acknowledge rises at most 10.9 ns after the fall.
   localparam int RESET_ACK_LIMIT = 3;
   localparam real REG_PERIOD_NS = 5.0;
 
@@ -2998,7 +2998,7 @@ module rbe_tb;
                        offset));
       end
     end
-    $display("core_reset: CTRL writes with reg_req from %0.2f ns after the release enabled the engine, to %0.2f ns ignored",
+    $display("core_reset: of the CTRL writes swept across the release, the earliest to enable the engine had reg_req at %0.2f ns and the latest ignored at %0.2f ns from it",
              earliest_enabled, latest_ignored);
     if (latest_ignored < -REG_PERIOD_NS || earliest_enabled > 4.0 * core_period_ns) begin
       fail("bench: the CTRL writes did not cover both outcomes");
