@@ -508,9 +508,9 @@ Register port reset (``reg_rst_n``)
   ``reg_clk`` period. The core keeps
   running, and the tables and registers keep their contents. An access in
   flight when ``reg_rst_n`` is asserted is either carried out once or not at
-  all. The first access after the release is served normally. If the access
-  in flight was to a table, the core still finishes it, and a table access
-  after the release waits for that as well.
+  all. The first access after the release is served normally. A table
+  access that the core has already taken up is still carried out, and a
+  table access after the release waits for it as well.
 
 Test
 ----

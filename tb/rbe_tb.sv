@@ -3007,7 +3007,7 @@ module rbe_tb;
 
   // A permutation table write waits behind the mapper's descriptor while
   // rdreq_ready is low, and reg_rst_n cuts it. The accesses after the release
-  // are served as asked and the cut word is old or new.
+  // are served as asked, and the cut write is still carried out.
   task automatic table_access_across_reg_reset();
     int row;
     logic [11:0] address_cut;
@@ -3080,10 +3080,11 @@ module rbe_tb;
         check_register(address_next);
       end
 
+      // the core had taken the write up, so it finishes it
       reg_read_word(address_cut, value);
-      if (value !== old_cut && value !== new_cut) begin
-        fail($sformatf("table word written across reg_rst_n reads %h, expected %h or %h", value, old_cut,
-                       new_cut));
+      if (value !== new_cut) begin
+        fail($sformatf("table word written across reg_rst_n reads %h, expected %h (old %h)", value, new_cut,
+                       old_cut));
       end
       shadow_perm[address_cut[10:0]] = value;
       wait_quiet(20000, "stripes after the register port reset");
