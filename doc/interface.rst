@@ -493,11 +493,11 @@ Core reset (``core_rst_n``)
   before the release of ``core_rst_n`` to four ``core_clk`` cycles after it may
   or may not enable the engine, and one that rises later does.
 
-  An acknowledge can already be crossing to the register side when the reset
-  comes. An access acknowledged within 3 ``reg_clk`` cycles after
-  ``core_rst_n`` falls may have been carried out before the reset, which then
-  undoes a write of ``CTRL`` or ``WIDTH``. An access acknowledged later was
-  carried out after the reset.
+  The exception is an access whose acknowledge is already crossing to the
+  register side when the reset comes. An access acknowledged within 3
+  ``reg_clk`` cycles after ``core_rst_n`` falls may have been carried out
+  before the reset, which then undoes a write of ``CTRL`` or ``WIDTH``. An
+  access acknowledged later was carried out after the reset.
 
   Reads issued before the reset may still return. Software must let the drive
   side finish or abort them before it sets ``CTRL.enable`` again. Beats that
