@@ -53,7 +53,8 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=outcomes",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=completion_order"
     ]
   },
   "spec": "doc/specification.rst",

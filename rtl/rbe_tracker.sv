@@ -4,7 +4,10 @@
 // slice in round-robin order that has a free slot, counts the beats that the
 // crossbar sends to its slice, hands its solve to the coefficient unit when
 // the count is complete, and is released with a completion once the spare
-// path and the slice have both reported it done.
+// path and the slice have both reported it done. Slots that finish in one
+// cycle share a batch number, and completions leave batch by batch, so they
+// go out in finish order. A none or error completion from the mapper takes a
+// batch number of its own when it is offered.
 module rbe_tracker (
   input  logic              core_clk,
   input  logic              rst_sync_n,
@@ -94,6 +97,7 @@ module rbe_tracker (
   logic [63:0] write_done;
   logic [63:0] write_taken;
   logic [63:0] write_release;
+  logic [63:0] write_stamp;
   logic [7:0]  group_enable;
   logic [7:0]  group_clk;
 
@@ -131,6 +135,17 @@ module rbe_tracker (
   logic           cpl_valid_reg;
   logic           early_fire;
 
+  // finish order
+  logic [63:0]    slot_stamped;
+  logic [6:0]     slot_batch [64];
+  logic [63:0]    head_match;
+  logic [6:0]     batch_head;
+  logic [6:0]     batch_tail;
+  logic           new_batch;
+  logic           early_stamped;
+  logic [6:0]     early_batch;
+  logic           early_due;
+
   // event registers, at the slices' ends of the spine
   assign done_ready = {4{done_ready_reg & rst_port_n}};
 
@@ -164,6 +179,7 @@ module rbe_tracker (
       write_done[i]    = done_event[i/16] & (done_event_slot[i/16] == 4'(i % 16));
       write_taken[i]   = solve_fire & (solve_id == 6'(i));
       write_release[i] = release_fire & (release_id == 6'(i));
+      write_stamp[i]   = finished[i] & !slot_stamped[i];
     end
   end
 
@@ -173,6 +189,8 @@ module rbe_tracker (
     logic [7:0]  taken;
     logic [7:0]  spare_done;
     logic [7:0]  slice_done;
+    logic [7:0]  stamped;
+    logic [6:0]  batch     [8];
     logic [8:0]  count     [8];
     logic [31:0] stripe    [8];
     logic [7:0]  two;
@@ -186,7 +204,8 @@ module rbe_tracker (
                            | (|write_spare[8*g +: 8])
                            | (|write_done[8*g +: 8])
                            | (|write_taken[8*g +: 8])
-                           | (|write_release[8*g +: 8]);
+                           | (|write_release[8*g +: 8])
+                           | (|write_stamp[8*g +: 8]);
 
     rbe_clock_gate u_gate (
       .clk         (core_clk),
@@ -203,6 +222,7 @@ module rbe_tracker (
           taken[j]      <= 1'b0;
           spare_done[j] <= 1'b0;
           slice_done[j] <= 1'b0;
+          stamped[j]    <= 1'b0;
           count[j]      <= 9'd0;
         end else if (write_admit[8*g+j]) begin
           busy[j]       <= 1'b1;
@@ -210,6 +230,7 @@ module rbe_tracker (
           taken[j]      <= 1'b0;
           spare_done[j] <= 1'b0;
           slice_done[j] <= 1'b0;
+          stamped[j]    <= 1'b0;
           count[j]      <= 9'd0;
         end else begin
           if (write_release[8*g+j]) begin
@@ -230,6 +251,9 @@ module rbe_tracker (
           if (write_done[8*g+j]) begin
             slice_done[j] <= 1'b1;
           end
+          if (write_stamp[8*g+j]) begin
+            stamped[j] <= 1'b1;
+          end
         end
       end
     end
@@ -243,6 +267,9 @@ module rbe_tracker (
           second[j]    <= admit_second;
           surviving[j] <= admit_surviving_minus_one;
         end
+        if (write_stamp[8*g+j]) begin
+          batch[j] <= batch_tail;
+        end
       end
     end
 
@@ -252,11 +279,13 @@ module rbe_tracker (
     assign slot_spare_done[8*g +: 8] = spare_done;
     assign slot_slice_done[8*g +: 8] = slice_done;
     assign slot_two[8*g +: 8]        = two;
+    assign slot_stamped[8*g +: 8]    = stamped;
 
     for (genvar j = 0; j < 8; j++) begin : g_view
       assign slot_stripe[8*g+j] = stripe[j];
       assign slot_first[8*g+j]  = first[j];
       assign slot_second[8*g+j] = second[j];
+      assign slot_batch[8*g+j]  = batch[j];
     end
   end
 
@@ -332,7 +361,43 @@ module rbe_tracker (
   assign solve_want = slot_busy & slot_due & ~slot_taken;
   assign finished   = slot_busy & slot_spare_done & slot_slice_done;
   assign {solve_any, solve_pick}       = pick_lowest(solve_want);
-  assign {finished_any, finished_pick} = pick_lowest(finished);
+  assign {finished_any, finished_pick} = pick_lowest(head_match);
+
+  // batches in finish order, released from the head
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      head_match[i] = slot_busy[i] & slot_stamped[i] & (slot_batch[i] == batch_head);
+    end
+  end
+
+  assign new_batch = (|write_stamp) | (early_valid & !early_stamped);
+  assign early_due = early_stamped & (early_batch == batch_head);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_sync_n) begin
+      batch_head    <= 7'd0;
+      batch_tail    <= 7'd0;
+      early_stamped <= 1'b0;
+    end else begin
+      if (new_batch) begin
+        batch_tail <= batch_tail + 7'd1;
+      end
+      if (batch_head != batch_tail && !(|head_match) && !early_due) begin
+        batch_head <= batch_head + 7'd1;
+      end
+      if (early_fire) begin
+        early_stamped <= 1'b0;
+      end else if (early_valid) begin
+        early_stamped <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (early_valid && !early_stamped) begin
+      early_batch <= batch_tail;
+    end
+  end
 
   // solve hand-off
   assign solve_valid = (solve_state == SOLVE_OFFER);
@@ -442,7 +507,7 @@ module rbe_tracker (
     end
   end
 
-  assign early_ready = !cpl_valid_reg & (release_state != RELEASE_SEND);
+  assign early_ready = early_due & !cpl_valid_reg & (release_state != RELEASE_SEND);
   assign early_fire  = early_valid & early_ready;
 
   assign cpl_valid       = cpl_valid_reg & rst_port_n;
@@ -486,5 +551,7 @@ module rbe_tracker (
     |(write_count & ~slot_busy) == 1'b0);
   assert property (@(posedge core_clk) disable iff (rst_sync_n !== 1'b1)
     $onehot0(write_release) && $onehot0(write_admit));
+  assert property (@(posedge core_clk) disable iff (rst_sync_n !== 1'b1)
+    release_fire |-> head_match[release_id]);
 
 endmodule

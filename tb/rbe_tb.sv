@@ -14,6 +14,10 @@ module rbe_tb;
   localparam int STATUS_NONE = 1;
   localparam int STATUS_ERROR = 2;
 
+  // most cycles from the edge that accepts a stripe's last spare write to its
+  // finish in the tracker
+  localparam int FINISH_LATENCY = 3;
+
   localparam int STATE_QUEUED = 0;
   localparam int STATE_ACCEPTED = 1;
   localparam int STATE_ADMITTED = 2;
@@ -309,6 +313,7 @@ module rbe_tb;
   int          stripe_policy [MAX_STRIPES];
   int          stripe_stream [MAX_STRIPES];
   int          stripe_accept_cycle [MAX_STRIPES];
+  int          stripe_written_cycle [MAX_STRIPES];
   int          stripe_reference_base [MAX_STRIPES];
   logic [255:0] stripe_reference_info [MAX_STRIPES];
   int          stripe_count = 0;
@@ -320,6 +325,7 @@ module rbe_tb;
   logic [9:0]  read_tag [MAX_READS];
   logic [31:0] read_remaining [MAX_READS];
   logic [31:0] read_offered [MAX_READS];
+  int          read_due_cycle [MAX_READS];
   int          read_owner [MAX_READS];
   bit          read_old [MAX_READS];
   int          read_count = 0;
@@ -382,6 +388,12 @@ module rbe_tb;
   int          rdata_gap_percent = 0;
   bit          auto_script = 1'b0;
   int          progress_limit = 6000;
+  int          read_delay_low = 0;
+  int          read_delay_high = 0;
+  int          cpl_period = 0;
+  bit          beat_log = 1'b0;
+  int          beat_cycles [$];
+  int          completion_wait_longest = 0;
 
   // gapless check of one stream
   bit          gapless_active = 1'b0;
@@ -611,7 +623,8 @@ module rbe_tb;
     stream_current[s] = -1;
     candidates = 0;
     foreach (outstanding[i]) begin
-      if (read_owner[outstanding[i]] < 0 && (read_remaining[outstanding[i]] & ~read_offered[outstanding[i]]) != 0) begin
+      if (read_owner[outstanding[i]] < 0 && (read_remaining[outstanding[i]] & ~read_offered[outstanding[i]]) != 0
+          && read_due_cycle[outstanding[i]] <= cycle) begin
         candidates++;
       end
     end
@@ -620,7 +633,8 @@ module rbe_tb;
     end
     pick = int'(core_random() % candidates);
     foreach (outstanding[i]) begin
-      if (read_owner[outstanding[i]] < 0 && (read_remaining[outstanding[i]] & ~read_offered[outstanding[i]]) != 0) begin
+      if (read_owner[outstanding[i]] < 0 && (read_remaining[outstanding[i]] & ~read_offered[outstanding[i]]) != 0
+          && read_due_cycle[outstanding[i]] <= cycle) begin
         if (pick == 0) begin
           read = outstanding[i];
           break;
@@ -877,6 +891,9 @@ module rbe_tb;
 
     // output readies
     cpl_ready = pick_ready(cpl_ready_percent, cpl_stall, cpl_hold);
+    if (cpl_period > 0) begin
+      cpl_ready = !cpl_hold && cycle % cpl_period == 0;
+    end
     rdreq_ready = pick_ready(rdreq_ready_percent, rdreq_stall, 1'b0);
     spare0_ready = pick_ready(spare_ready_percent[0], spare_stall[0], spare_hold[0]);
     spare1_ready = pick_ready(spare_ready_percent[1], spare_stall[1], spare_hold[1]);
@@ -1019,6 +1036,10 @@ module rbe_tb;
     read_offered[read] = '0;
     read_owner[read] = -1;
     read_old[read] = 1'b0;
+    read_due_cycle[read] = cycle;
+    if (read_delay_high > 0) begin
+      read_due_cycle[read] += read_delay_low + int'(core_random() % (read_delay_high - read_delay_low + 1));
+    end
     outstanding.push_back(read);
     stripe_read_id[stripe][position] = read;
     stripe_next_request[stripe]++;
@@ -1090,6 +1111,7 @@ module rbe_tb;
     stripe_spare_count[stripe]++;
     if (stripe_spare_count[stripe] == 32 * stripe_lost_count[stripe]) begin
       stripe_state[stripe] = STATE_WRITTEN;
+      stripe_written_cycle[stripe] = cycle;
       definitely_busy_slots--;
       for (int i = 0; i < stripe_lost_count[stripe]; i++) begin
         spare_key_map.delete({stripe_spare_drive[stripe][i], stripe_spare_strip[stripe][i]});
@@ -1097,8 +1119,25 @@ module rbe_tb;
     end
   endfunction
 
+  // Whether a stripe surely finished before another. A rebuilt stripe
+  // finishes at most FINISH_LATENCY cycles after its last spare write is
+  // accepted, and a none or error stripe when it is mapped, after every
+  // descriptor ahead of it and some cycles after its own was taken.
+  function automatic bit finished_before(input int earlier, input int later);
+    int later_start;
+    if (stripe_status[earlier] != STATUS_REBUILT) begin
+      return stripe_accept_cycle[earlier] < stripe_accept_cycle[later];
+    end
+    if (stripe_state[earlier] != STATE_WRITTEN) begin
+      return 1'b0;
+    end
+    later_start = stripe_status[later] == STATUS_REBUILT ? stripe_written_cycle[later] : stripe_accept_cycle[later];
+    return stripe_written_cycle[earlier] + FINISH_LATENCY <= later_start;
+  endfunction
+
   function automatic void observe_completion(input bit commit);
     int stripe;
+    int other;
     if (!completion_map.exists(cpl_stripe)) begin
       fail($sformatf("unexpected completion of stripe %h status %0d", cpl_stripe, cpl_status));
       return;
@@ -1115,6 +1154,19 @@ module rbe_tb;
     if (!commit) begin
       return;
     end
+
+    // finish order
+    foreach (completion_map[number]) begin
+      other = completion_map[number];
+      if (other != stripe && finished_before(other, stripe)) begin
+        fail($sformatf("completion of stripe %h (%s) before stripe %h (%s), which finished earlier",
+                       cpl_stripe, finish_event(stripe), number, finish_event(other)));
+      end
+    end
+    if (stripe_status[stripe] == STATUS_REBUILT && cycle - stripe_written_cycle[stripe] > completion_wait_longest) begin
+      completion_wait_longest = cycle - stripe_written_cycle[stripe];
+    end
+
     completion_map.delete(cpl_stripe);
     stripe_state[stripe] = STATE_COMPLETED;
     open_stripes--;
@@ -1126,6 +1178,15 @@ module rbe_tb;
         slot_free_cycle[stripe_slot[stripe]] = cycle;
       end
     end
+  endfunction
+
+  function automatic string finish_event(input int stripe);
+    if (stripe_status[stripe] == STATUS_REBUILT) begin
+      return $sformatf("slot %0d.%0d, last spare write at cycle %0d", stripe_slot[stripe] / 16,
+                       stripe_slot[stripe] % 16, stripe_written_cycle[stripe]);
+    end
+    return $sformatf("status %0d, descriptor taken at cycle %0d", stripe_status[stripe],
+                     stripe_accept_cycle[stripe]);
   endfunction
 
   function automatic void take_beat(input int s);
@@ -1148,6 +1209,9 @@ module rbe_tb;
       end
     end
     beats_taken++;
+    if (beat_log) begin
+      beat_cycles.push_back(cycle);
+    end
     if (first_beat_cycle < 0) begin
       first_beat_cycle = cycle;
     end
@@ -2850,6 +2914,91 @@ module rbe_tb;
     end_of_run();
   endtask
 
+  // one or two lost strips, with a none or an error descriptor now and then
+  function automatic int order_stripe(input int index);
+    int row;
+    row = random_row();
+    if (index % 10 == 7) begin
+      return loss_stripe(row, 4, KIND_NONE, POLICY_ASCENDING);
+    end
+    if (index % 10 == 3) begin
+      return new_stripe(row, index % 20 == 3 ? 0 : 3, row_drive(row, 0), row_drive(row, 1), POLICY_ASCENDING);
+    end
+    return loss_stripe(row, 4, rebuild_kind(), POLICY_ASCENDING);
+  endfunction
+
+  // WIDTH 4, reads answered in random order some cycles after the request
+  task automatic start_width_4(input int row_count, input int delay_low, input int delay_high);
+    setup_rows(row_count);
+    set_width(4);
+    set_enable(1'b1);
+    drive_mode = MODE_INORDER;
+    read_delay_low = delay_low;
+    read_delay_high = delay_high;
+  endtask
+
+  // Completions first held back while stripes finish and then let go, and
+  // then taken one in 151 cycles with every slot busy, so that finished
+  // stripes wait long
+  task automatic run_completion_order();
+    start_width_4(16, 0, 20);
+
+    // held back
+    cpl_hold = 1'b1;
+    for (int i = 0; i < count_of(40); i++) begin
+      send(order_stripe(i));
+    end
+    wait_cycles(1500);
+    cpl_hold = 1'b0;
+    wait_quiet(20000, "held completions");
+    $display("completion_order: longest wait after the last spare write with completions held %0d cycles",
+             completion_wait_longest);
+
+    // one completion in 151 cycles
+    completion_wait_longest = 0;
+    cpl_period = 151;
+    for (int i = 0; i < count_of(110); i++) begin
+      send(order_stripe(i));
+    end
+    wait_quiet(40000, "slow completions");
+    $display("completion_order: longest wait after the last spare write with one completion in 151 cycles %0d cycles",
+             completion_wait_longest);
+    cpl_period = 0;
+    end_of_run();
+  endtask
+
+  // Rebuild rate at WIDTH 4 with two lost strips at random positions. Strips
+  // come back in random order 2 to 60 cycles after their requests, and the
+  // rate is taken over the middle 60% of the beats.
+  task automatic run_throughput_w4();
+    int row;
+    int x;
+    int y;
+    int first;
+    int last;
+    real rate;
+    start_width_4(32, 2, 60);
+    beat_log = 1'b1;
+    for (int i = 0; i < count_of(480); i++) begin
+      row = random_row();
+      x = test_range(0, 3);
+      y = test_range(0, 2);
+      if (y >= x) y++;
+      send(new_stripe(row, 2, row_drive(row, x), row_drive(row, y), POLICY_ASCENDING));
+    end
+    wait_quiet(200000, "throughput at width 4");
+    first = beat_cycles.size() / 5;
+    last = beat_cycles.size() - 1 - beat_cycles.size() / 5;
+    rate = real'(last - first) / real'(beat_cycles[last] - beat_cycles[first]);
+    $display("throughput_w4: %0d beats, beats %0d to %0d in cycles %0d to %0d", beat_cycles.size(), first, last,
+             beat_cycles[first], beat_cycles[last]);
+    $display("FIGURE w4_two_lost_beats_per_cycle %0.3f", rate);
+    if (rate < 1.6) begin
+      fail($sformatf("%0.3f beats per cycle at WIDTH 4 with two lost strips, at least 1.6 required", rate));
+    end
+    end_of_run();
+  endtask
+
   // ------------------------------------------------------------------
   // sequence
 
@@ -2917,6 +3066,8 @@ module rbe_tb;
       "registers": run_registers();
       "outcomes": run_outcomes();
       "random": run_random();
+      "completion_order": run_completion_order();
+      "throughput_w4": run_throughput_w4();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
