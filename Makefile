@@ -209,6 +209,27 @@ bench:
 	signoff run signoff/rbe_top.toml --only lock,design,bench --out $(BUILD)/signoff/rbe_top.bench
 	signoff run signoff/rbe_slice.toml --only lock,design,bench --out $(BUILD)/signoff/rbe_slice.bench
 
+# The run throughput_w4 misses its 1.6 beats per cycle (pending list), so it
+# stays out of the sign-off bench and runs here alone on each revision, from a
+# copy of the design file and configuration
+BENCH_W4 = $(BUILD)/bench_w4
+
+define bench_w4
+	mkdir -p $(BENCH_W4)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["plusargs"] = ["+test=throughput_w4 +seed=1"]; \
+	  json.dump(design, sys.stdout, indent=2)' $(1) > $(BENCH_W4)/$(3).json
+	sed -e 's#^design = .*#design = "$(BENCH_W4)/$(3).json"#' $(2) > $(BENCH_W4)/$(3).toml
+	signoff run $(BENCH_W4)/$(3).toml --only design,bench --out $(BUILD)/signoff/$(3).w4
+endef
+
+.PHONY: bench-w4 eco-bench-w4
+bench-w4:
+	$(call bench_w4,design.json,signoff/rbe_top.toml,rbe_top)
+
+eco-bench-w4: eco-src $(BUILD)/rbe_top_eco/design.json
+	$(call bench_w4,$(BUILD)/rbe_top_eco/design.json,signoff/rbe_top_eco.toml,rbe_top_eco)
+
 # CI: both levels' bench, coverage and mutants beside the slice's layout checks, with
 # 4 + 3 + 8 threads on the 15 cores, and then the ECO revision's bench
 CI_TARGETS = ci-top ci-slice ci-layout

@@ -170,10 +170,23 @@ Descriptors and completions
 
 Every accepted descriptor gets exactly one completion. Completions leave in
 the order in which stripes finish, so they need not follow descriptor order.
-A stripe with status ``none`` or ``error`` finishes when it is mapped. A
-rebuilt stripe finishes when every spare write of the stripe has been accepted
-at a spare port and the slice has released its slot, so software that sees the
-completion can read the rebuilt strips from spare space.
+Only the completions of stripes that finish in the same cycle may leave in
+either order. A stripe with status ``none`` or ``error`` finishes when it is
+mapped, which is after its descriptor has been taken and after every
+descriptor ahead of it has been mapped. A rebuilt stripe finishes when every
+spare write of the stripe has been accepted at a spare port and the slice has
+released its slot, so software that sees the completion can read the rebuilt
+strips from spare space.
+
+The slice's release is not seen at the ports. It follows the edge that accepts
+the stripe's last spare write by at most two ``core_clk`` cycles, so
+completions of rebuilt stripes whose last spare writes are accepted fewer than
+two cycles apart may leave in either order. For example, stripes whose last
+spare writes are accepted at edges 100 and 101 may complete in either order,
+but a stripe whose last spare write is accepted at edge 102 completes after
+the one of edge 100. In the same way, a rebuilt stripe whose last spare write
+is accepted two or more cycles before a ``none`` or ``error`` descriptor is
+taken completes before that descriptor.
 
 Strip read requests
 ~~~~~~~~~~~~~~~~~~~

@@ -157,6 +157,30 @@ frees the slot when it loads the completion into its output register, since
 the waiting completion needs nothing more of the slot. Completions leave in
 the order in which stripes finish.
 
+A slot finishes in the cycle in which the tracker holds both reports. At the
+next edge it takes the current batch number, which every slot that finishes in
+that cycle shares, and the number then counts up. A ``none`` or ``error``
+completion takes a batch number in the same way when the mapper offers it. The
+release serves the oldest batch, lowest slot first, and moves to the next
+batch once no slot or mapper completion of it is left, so a completion waits
+only for those that finished before it. At most 64 slots and one mapper
+completion wait at once, so 7 bits of batch number never wrap onto a waiting
+batch.
+
+The finish of a rebuilt stripe follows the edge that accepts its last spare
+write by two cycles. The spare path registers its report at that edge, the
+tracker's event register takes it at the next, and the slot's flag is set at
+the one after. The slice's done report starts at the edge at which the top's
+end of the drain channel takes the slot's last drain beat. That beat still
+passes the channel's skid buffer and the spare output register, so a spare
+port accepts it two edges later at the earliest, while the done report sets
+its flag four edges after the beat was taken (through the slice's ready pin,
+its pending report, its done register and the tracker's event register). The
+done flag is therefore never the later one. A slice drains one slot at a time
+for at least 32 cycles, so a done report never waits behind another. This is
+the interface's bound of two cycles, and the testbench checks completion order
+against it.
+
 The tracker counts a beat as it leaves the crossbar for its slice, not as it
 enters at the pins, so the solve command can never overtake the slot's last
 beat in the channel. The message model of the model checking page showed
@@ -176,10 +200,11 @@ surviving strips       4      strips to read less one, which marks the last
 first lost position    4      coefficients, spare map 0
 second lost position   4      coefficients, spare map 1
 two lost               1      one or two lost strips
-state                  5      busy, solve due, solve taken, spare writes
-                              done, slice done
+state                  6      busy, solve due, solve taken, spare writes
+                              done, slice done, finished
+finish batch           7      completion order
 beats received         9      up to ``15 * 32 = 480``
-total                  59     ``64 * 59 = 3,776`` flip-flops
+total                  67     ``64 * 67 = 4,288`` flip-flops
 =====================  =====  ==============================================
 
 The table is clocked through eight gates, one for each group of eight slots
@@ -777,11 +802,34 @@ W    lost  fold bank   drain bank  drain share  drain cycles at    fold cycles
 
 At 1.75 beats per cycle each slice takes about 0.44 beats per cycle, so folds
 keep a bank pair busy in about 44% of cycles and the drain finds free cycles. A
-slice's written share is ``lost / (W - lost)`` beats for each beat folded. Even
-at ``W`` = 4 with two lost strips, where it is one, a slice must drain about
-0.44 beats per cycle. The drain gives 0.5 at ``SOLVE_BYTES`` = 16 and 1 at 32,
-so either width covers it. At ``W`` = 16 the two spare streams together carry
-0.12 to 0.25 beats per cycle.
+slice's written share is ``lost / (W - lost)`` beats for each beat folded. At
+``W`` = 16 the two spare streams together carry 0.12 to 0.25 beats per cycle.
+
+At ``W`` = 4 with two lost strips the share is one, so a slice would have to
+drain about 0.44 beats per cycle. The drain gives 0.5 at ``SOLVE_BYTES`` = 16
+only in bank cycles that folds leave free, and folds win the banks. In the
+testbench's ``throughput_w4`` run the 64 spare writes of a stripe span about
+198 cycles on the frozen revision and 183 with the age rule, 0.32 and 0.35
+beats per cycle. The slots then fill with stripes whose beats are all in and
+that wait for their drain, admission stops, and the rate falls below the 1.6
+beats per cycle required. The run takes 480 descriptors at ``WIDTH`` 4, each
+with two lost strips at random positions, keeps 64 stripes in flight, returns
+each strip as 32 beats in order on one stream, in random order 2 to 60 cycles
+after its request, holds every ready high and takes the rate over the middle
+60% of the beats.
+
+==========  ===========================  ======================
+revision    ``throughput_w4``, seeds 1,  ``workload``, seed 1
+            2 and 3 (beats per cycle)    (beats per cycle)
+==========  ===========================  ======================
+frozen      1.231, 1.210, 1.231          1.742
+age rule    1.353, 1.345, 1.359          1.721
+==========  ===========================  ======================
+
+The design therefore meets the target at ``W`` = 16 and misses it at ``W`` = 4
+with two lost strips on both revisions. The miss stands in the pending list,
+and ``make bench-w4`` and ``make eco-bench-w4`` run it outside the sign-off
+bench, which must pass.
 
 The cycle-level model measures the figure with drains, admission and read
 issue included. Its result, at both solve widths and with DR9's four-entry
@@ -1247,6 +1295,11 @@ reg_reset         register port reset alone in mid-traffic, with an access in
 registers         register and table access during traffic
 outcomes          status ``none`` and ``error``, failed drives in either order
 random            random widths, losses, streams, beat order and back-pressure
+completion_order  completions held back while stripes finish, then taken one
+                  in 151 cycles, with ``none`` and ``error`` descriptors
+                  among them, checked against finish order
+throughput_w4     the rate at width 4 with two lost strips, outside the
+                  sign-off bench (Throughput)
 ================  =============================================================
 
 The design review table lists which of these cover each finding.

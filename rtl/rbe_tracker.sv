@@ -4,10 +4,10 @@
 // slice in round-robin order that has a free slot, counts the beats that the
 // crossbar sends to its slice, hands its solve to the coefficient unit when
 // the count is complete, and is released with a completion once the spare
-// path and the slice have both reported it done. Slots that finish in one
-// cycle share a batch number, and completions leave batch by batch, so they
-// go out in finish order. A none or error completion from the mapper takes a
-// batch number of its own when it is offered.
+// path and the slice have both reported it done. A slot takes the batch
+// number of the cycle in which it finishes, as does a none or error
+// completion of the mapper when it is offered, and completions leave batch by
+// batch in finish order.
 module rbe_tracker (
   input  logic              core_clk,
   input  logic              rst_sync_n,

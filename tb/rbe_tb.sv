@@ -16,7 +16,7 @@ module rbe_tb;
 
   // most cycles from the edge that accepts a stripe's last spare write to its
   // finish in the tracker
-  localparam int FINISH_LATENCY = 3;
+  localparam int FINISH_LATENCY = 2;
 
   localparam int STATE_QUEUED = 0;
   localparam int STATE_ACCEPTED = 1;
@@ -314,6 +314,7 @@ module rbe_tb;
   int          stripe_stream [MAX_STRIPES];
   int          stripe_accept_cycle [MAX_STRIPES];
   int          stripe_written_cycle [MAX_STRIPES];
+  int          stripe_first_spare_cycle [MAX_STRIPES];
   int          stripe_reference_base [MAX_STRIPES];
   logic [255:0] stripe_reference_info [MAX_STRIPES];
   int          stripe_count = 0;
@@ -1116,6 +1117,9 @@ module rbe_tb;
       for (int i = 0; i < stripe_lost_count[stripe]; i++) begin
         spare_key_map.delete({stripe_spare_drive[stripe][i], stripe_spare_strip[stripe][i]});
       end
+    end
+    if (stripe_spare_count[stripe] == 1) begin
+      stripe_first_spare_cycle[stripe] = cycle;
     end
   endfunction
 
@@ -2977,6 +2981,7 @@ module rbe_tb;
     int first;
     int last;
     real rate;
+    real span;
     start_width_4(32, 2, 60);
     beat_log = 1'b1;
     for (int i = 0; i < count_of(480); i++) begin
@@ -2992,6 +2997,11 @@ module rbe_tb;
     rate = real'(last - first) / real'(beat_cycles[last] - beat_cycles[first]);
     $display("throughput_w4: %0d beats, beats %0d to %0d in cycles %0d to %0d", beat_cycles.size(), first, last,
              beat_cycles[first], beat_cycles[last]);
+    span = 0.0;
+    for (int i = 0; i < stripe_count; i++) begin
+      span += real'(stripe_written_cycle[i] - stripe_first_spare_cycle[i] + 1) / real'(stripe_count);
+    end
+    $display("throughput_w4: the 64 spare writes of a stripe span %0.1f cycles on average", span);
     $display("FIGURE w4_two_lost_beats_per_cycle %0.3f", rate);
     if (rate < 1.6) begin
       fail($sformatf("%0.3f beats per cycle at WIDTH 4 with two lost strips, at least 1.6 required", rate));
