@@ -1235,7 +1235,7 @@ cycles, and the cycle model's estimate is the mean of seeds 1 to 3 at
 ======================================  ======  ========
 figure                                  frozen  age rule
 ======================================  ======  ========
-throughput, workload (beats per cycle)  1.757   1.727
+throughput, workload (beats per cycle)  1.742   1.721
 longest spare-write interval, workload  255     13
 longest drain read wait, slice bench    518     10
 throughput estimate, cycle model        1.747   1.738
