@@ -7,8 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 source [file join [file dirname [info script]] rbe_common.sdc]
 
-# Shift holds scan enable, and test mode keeps the synchronized reset released.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Test mode keeps the synchronized reset released. scan_en stays free, so that its tree is
+# timed into the capture edge as well as the shift paths.
+set_case_analysis 1 [get_ports test_mode]
 
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]

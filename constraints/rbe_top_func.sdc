@@ -46,10 +46,23 @@ set_output_delay {*}$core_reference -max 320 [get_ports -filter "direction == ou
 set_output_delay {*}$core_reference -min 0 [get_ports -filter "direction == output" {desc_* cpl_*}]
 
 # test ports, which carry no data in functional use
-set_input_delay {*}$core_reference -max 100 [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode scan_in}]
-set_output_delay {*}$core_reference -max 100 [get_ports scan_out]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out]
+# Chain 3 holds the reg_clk flops and is timed on reg_clk, and scan_en reaches both clocks.
+set core_scan_in {}
+set core_scan_out {}
+foreach chain {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_reference -max 100 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_input_delay {*}$core_reference -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_output_delay {*}$core_reference -max 100 $core_scan_out
+set_output_delay {*}$core_reference -min 0 $core_scan_out
+set_input_delay {*}$reg_reference -max 100 [get_ports {scan_in[3]}]
+set_input_delay {*}$reg_reference -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$reg_reference -max 100 [get_ports {scan_out[3]}]
+set_output_delay {*}$reg_reference -min 0 [get_ports {scan_out[3]}]
+set_input_delay {*}$reg_reference -max 100 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_reference -min 0 -add_delay [get_ports scan_en]
 
 # register port
 set_input_delay {*}$reg_reference -max 2000 [get_ports {reg_req reg_write reg_addr reg_wdata}]

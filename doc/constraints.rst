@@ -81,7 +81,8 @@ minimum outside delay is 0.
      - 2.0 ns
    * - test
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - ``core_clk``
+     - ``core_clk``; ``reg_clk`` for ``scan_in[3]``, ``scan_out[3]`` and
+       ``scan_en``
      - 100 ps
 
 Each interface's budget holds in both directions, so a ready has the budget
@@ -93,7 +94,10 @@ and ``D`` checks do not depend on ``scan_en``, so their paths are timed anyway.
 We give them a nominal 100 ps, which keeps them timed and repaired for hold
 without taking time from the functional paths. In shift every port of both
 blocks gets 40% of the 10 ns period on each side, 4.0 ns, which is the
-tester's share.
+tester's share. Chain 3 of the top holds the ``reg_clk`` flops, and the tester
+shifts it on ``reg_clk``, so ``scan_in[3]`` and ``scan_out[3]`` count from
+``reg_clk`` in both modes and keep their hold checks. ``scan_en`` reaches the
+scan flops and clock gates of both clocks, so it has a delay on each.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -170,15 +174,15 @@ kinds below, and each has its reason in a comment right above it.
      - its paths through the port masks never run in functional use
    * - ``set_case_analysis`` on ``scan_en``
      - 0, sign-off only
-     - 1
+     - no
      - the flow leaves it free to time and repair its paths at the core
-       period
+       period, and shift times it into the capture edge
    * - ``set_false_path -setup`` from ``scan_en``
      - slice flow only
      - no
-     - only shift asks setup of ``scan_en``, and the clock gates' test
-       enables are clocked ahead of the mean arrival that its budget counts
-       from
+     - shift times the setup of ``scan_en`` at the tester's period, and at
+       the core period the clock gates' test enables are clocked ahead of the
+       mean arrival that its budget counts from
 
 Register port crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,12 +243,14 @@ period.
 Test ports
 ~~~~~~~~~~
 
-Sign-off holds ``scan_en`` and ``test_mode`` at 0 in the functional mode and
-at 1 in shift. The functional constraints hold ``test_mode`` at 0 in the flow
-as well, and leave only ``scan_en`` free there, so its paths are timed at the
-core period (setup at the top only) and get their hold repair with the rest.
-``scan_en`` then drives every scan flop and clock gate at the core period,
-which is what gives it its buffer tree.
+Sign-off holds ``scan_en`` and ``test_mode`` at 0 in the functional mode.
+Shift holds ``test_mode`` at 1 and leaves ``scan_en`` free, so its tree to
+every scan flop and clock gate is timed against the capture edge at the
+tester's period, for setup and hold. The functional constraints hold
+``test_mode`` at 0 in the flow as well, and leave only ``scan_en`` free there,
+so its paths are timed at the core period (setup at the top only) and get
+their hold repair with the rest. ``scan_en`` then drives every scan flop and
+clock gate at the core period, which is what gives it its buffer tree.
 
 Views of the slice
 ------------------

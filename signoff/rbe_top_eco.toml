@@ -86,13 +86,6 @@ from = ["*.req_level", "*.ack_level"]
 reason = "the four-phase request and acknowledge levels, each into a two-flop synchronizer of the other clock"
 
 [[crossing]]
-scheme = "other"
-from = ["u_reg_port.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the chain of the reg_clk flops ends at its scan output, which carries no data in functional use and is timed only for its outside delay"
-
-[[crossing]]
 scheme = "qualified"
 from = ["*.held_write", "*.held_addr", "*.held_wdata", "*.core_rdata"]
 reason = "held words, loaded while the handshake is idle and read only once the synchronized level is high"

@@ -46,8 +46,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # A clock gate whose enable still misses after repair gets its clock a buffer
-# later, and its flops with it. The enables of the read issue's gates come
-# from rdreq_ready in the same cycle, and this is the only room left for them.
+# later, and its flops with it.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
