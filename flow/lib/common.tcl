@@ -174,3 +174,10 @@ proc flow_buffer_ports {buffer} {
   puts "ports: $buffered buffered"
   return $buffered
 }
+
+# Places a cell beside the driver of a net
+proc flow_place_beside_driver {inst net} {
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+}

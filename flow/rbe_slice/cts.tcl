@@ -103,6 +103,11 @@ foreach {inst gated} $macro_clocks {
     dict set trees $gated [clock_buffers_below [$block findNet $gated]]
   }
 }
+# Hung on a net of the tree, an SRAM's long wire slowed every register
+# below: three SRAMs on one BUFx12f left its 2,120 registers 25 ps after the
+# rest, and they set the slice's insertion. A tap buffer beside the driver of
+# the feeding net takes the wire instead, and the SRAM's own buffer keeps the
+# edge at the pin sharp.
 set macro_buffers {}
 foreach {inst gated} $macro_clocks {
   set pin [$inst findITerm clk]
@@ -124,7 +129,12 @@ foreach {inst gated} $macro_clocks {
   regsub -all {[^A-Za-z0-9]+} [string map {{u_sram.u_macro} {}} $name] _ label
   set net [odb::dbNet_create $block clknet_macro_$label]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$label]
-  [$buffer findITerm A] connect [lindex $feeds 0]
+  set tap_net [odb::dbNet_create $block clknet_tap_$label]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_buffer] clkbuf_tap_$label]
+  [$tap findITerm A] connect [lindex $feeds 0]
+  [$tap findITerm Y] connect $tap_net
+  flow_place_beside_driver $tap [lindex $feeds 0]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set macro_box [$inst getBBox]
@@ -134,7 +144,7 @@ foreach {inst gated} $macro_clocks {
   set buffer_y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers $inst $buffer $feeds
+  lappend macro_buffers $inst $tap $feeds
   puts [format "cts: %s clocked by its own buffer from %s, which stood %.1f um away" $name [$tree_buffer getName] [expr {$distance / 1000.0}]]
 }
 global_connect
@@ -193,12 +203,14 @@ for {set round 0} {$round <= 4} {incr round} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex $feeds $next]
+    flow_place_beside_driver $buffer [lindex $feeds $next]
     set position($inst) $next
     incr moved
   }
   if {$moved == 0} {
     break
   }
+  detailed_placement
 }
 foreach {inst buffer feeds} $macro_buffers {
   set pin [get_pins [string map {\\ {}} [$inst getName]]/clk]

@@ -84,6 +84,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # A port register stays within 5% of the period of the mean at 40 ps.
 set clock_max_skew 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_tap_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_late 20
 # The SRAMs' data pins ask for about 50 ps of hold, and the write data comes
 # from registers at the mean, so the SRAMs aim this far ahead of it.

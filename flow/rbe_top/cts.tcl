@@ -79,7 +79,17 @@ foreach {inst flops} $srams {
   set name [$inst getName]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
     -buffer_name clkbuf_sram -net_name clknet_sram
-  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  set sram_buffer [[[$pin getNet] getFirstOutput] getInst]
+  # A tap buffer beside the feeding net's driver takes the long wire to the
+  # SRAM's own buffer. Four tiles' wires on the mapper's gate left its
+  # registers 30 ps after the rest.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] clkbuf_tap_[$inst getId]]
+  set tap_net [odb::dbNet_create $block clknet_tap_[$inst getId]]
+  [$sram_buffer findITerm A] disconnect
+  [$sram_buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $parent
+  flow_place_beside_driver $buffer $parent
   set feeds [list $parent]
   set driver [$parent getFirstOutput]
   while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -89,6 +99,7 @@ foreach {inst flops} $srams {
   lappend sram_buffers $inst $buffer $feeds
   puts [format "cts: %s clocked from %s, beside %s %.1f um away" $name [$parent getName] [$nearest getName] [expr {$best / 1000.0}]]
 }
+global_connect
 
 # The registers' mean arrival, taken late like the SRAMs' own
 proc register_mean_arrival {} {
@@ -107,9 +118,11 @@ proc register_mean_arrival {} {
 
 # An SRAM's own buffer and its wire into the macro's clock pin left the SRAMs
 # up to 45 ps after the registers' mean at SS. Each buffer moves up or down
-# its chain of feeds until the SRAM's clock arrives within a few ps of the
-# mean, on global routes.
+# its chain of feeds until the SRAM's clock arrives within a few ps of its
+# aim, on global routes. The aim lies ahead of the mean, for the SRAMs' hold
+# and because routed wires came up to 20 ps later than the estimate.
 set sram_clock_late 15
+set sram_clock_early 15
 array set position {}
 array set tried {}
 foreach {inst buffer feeds} $sram_buffers {
@@ -125,7 +138,7 @@ for {set round 0} {$round <= 4} {incr round} {
   set moved 0
   foreach {inst buffer feeds} $sram_buffers {
     set pin [get_pins [string map {\\ {}} [$inst getName]]/$sram_clock_pin]
-    set gap [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set gap [expr {[get_property $pin arrival_max_rise] - $mean + $sram_clock_early}]
     set tried($inst,$position($inst)) $gap
     set step [expr {$gap > $sram_clock_late ? 1 : $gap < -$sram_clock_late ? -1 : 0}]
     set next [expr {$position($inst) + $step}]
@@ -139,6 +152,7 @@ for {set round 0} {$round <= 4} {incr round} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex $feeds $next]
+    flow_place_beside_driver $buffer [lindex $feeds $next]
     set position($inst) $next
     incr moved
   }
@@ -226,6 +240,13 @@ foreach inst [$block getInsts] {
   }
   set buffer [[lindex $loads 0] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  # A small gate cannot drive its buffer's load: an ICGx3 of the tracker
+  # moved below a BUFx24 drove eleven buffers with 108 ps edges and left its
+  # 472 registers 60 ps after the rest. Its enable is left to repair.
+  if {[lsearch -exact $weak_gates [[$inst getMaster] getName]] >= 0} {
+    puts [format "cts: %s stays above %s, enable slack %.1f ps" [$inst getName] [$buffer getName] $slack]
     continue
   }
   set above [[$inst findITerm CLK] getNet]

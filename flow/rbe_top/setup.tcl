@@ -98,6 +98,8 @@ set clock_wire_layer M5
 # latency: 30 ps gave 499 ps and 40 ps gave 460 ps on the same views.
 set clock_max_skew 40
 set clock_max_slew 55
+# clock gates too weak to drive a tree buffer's load
+set weak_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 set sram_clock_pin clk
 # The slices' own trees take about 250 ps at SS, so the top's registers wait
 # for them. Strong buffers keep the way to the slices' clock pins short, and
@@ -105,6 +107,7 @@ set sram_clock_pin clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_buffer BUFx16f_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 10
 # Hold is repaired on extracted wires after detailed routing.
