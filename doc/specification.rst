@@ -39,7 +39,7 @@ Vt mix                         LVT free, SLVT at most 35% of cells at each
 slice outline                  3:2 at 52% utilization
 channels between slices        at most 12 um
 routing layers                 slices M1 to M5, top up to M7, M8 and M9 power
-cells, synthesized             27,200 per slice, 31,050 of the top's own,
+cells, synthesized             26,203 per slice, 33,666 of the top's own,
                                corrected from the planned 25,000 and 17,000
 =============================  ==============================================
 
@@ -865,41 +865,43 @@ Flip-flops
 
 The plan budgeted 6,000 flip-flops in a slice and 7,500 in the top, where the
 design review had raised the top's first estimate of 4,500 (DR12). The
-netlists synthesized from the frozen RTL hold 8,872 in a slice and 11,846 in
-the top. The budget is corrected to these synthesized figures, as are the cell
-counts among the targets, and neither level is padded or cut to meet the
-planned ones. The table sets the groups that the review counted at the top
-against the synthesized netlist.
+synthesized netlists hold 8,856 in a slice and 12,385 in the top. The budget
+is corrected to these synthesized figures, as are the cell counts among the
+targets, and neither level is padded or cut to meet the planned ones. The
+table sets the groups that the review counted at the top against the
+synthesized netlist.
 
 ================================================  ===========  ===========
 group                                             planned      synthesized
 ================================================  ===========  ===========
-tracker table, 64 slots                           3,712        3,776
+tracker table, 64 slots                           3,712        4,288
 top's end registers of the four slice channels    2,216        3,297
 north stage, beat channel and credit, two slices  558          556
-read-data pin registers, two streams              546          1,098
+read-data pin registers, two streams              546          1,100
 spare-write output registers, two streams         606          1,238
-permutation row, stripe and lost positions        330          482
+permutation row, stripe and lost positions        330          483
 descriptor queue, four entries of 50 bits         200          208
-register port, CSRs and synchronizers             about 300    288
+register port, CSRs and synchronizers             about 300    290
 spare map lookups in the spare path               \-           352
 waiting commands, slot-busy copy in the crossbar  \-           226
-other control                                     about 100    325
-total                                             about 8,600  11,846
+other control                                     about 100    347
+total                                             about 8,600  12,385
 ================================================  ===========  ===========
 
 The top goes beyond the plan mostly where its valid/ready channels end. Each
 such end is a two-entry skid buffer, which lets its ready come from a
-register, where the plan counted one register. The read-data pins (1,098
+register, where the plan counted one register. The read-data pins (1,100
 against 546), the top's ends of the four drain channels (2,148 against 1,076)
 and the spare-write outputs (1,238 against 606) hold about 2,260 flip-flops
-more than planned. The spare path also keeps each drain channel's
-stripe and spare addresses while its slot drains, besides the spare map
-registers (352), and the crossbar keeps a waiting solve command for each slice
-and a copy of the slot-busy bits (226). The plan counted neither. The rest is
-smaller. A tracker slot has 59 bits, the mapper holds the 64-bit word of a
-table write (128), and the tracker's completion, release, solve and event
-registers take 183.
+more than planned. The tracker table comes next. A slot has 67 bits where the
+plan counted 58, and 8 of them (the finish batch and the finished flag) keep
+completions in the order in which stripes finish, which leaves the table 576
+above the plan. The spare path also keeps each drain channel's stripe and
+spare addresses while its slot drains, besides the spare map registers (352),
+and the crossbar keeps a waiting solve command for each slice and a copy of
+the slot-busy bits (226). The plan counted neither. The rest is smaller. The
+mapper holds the 64-bit word of a table write (128), and the tracker's
+registers outside its table and the slice channels' ends take 205.
 
 A slice's groups came out near the plan, with 2,247 flip-flops in the FIFO,
 556 pin registers, 576 in the row-valid unit, 640 held in the solve stage and
@@ -912,71 +914,71 @@ Size by unit
 ~~~~~~~~~~~~
 
 The tables give the standard cells and flip-flops of each unit, counted by
-``make unit-sizes`` in the netlists that synthesis made from the frozen RTL
-(commit 7075167), with ``SOLVE_BYTES`` = 16 and inferred clock gates, before
-scan and layout. Flattening keeps the names of flip-flops, macros and the
-RTL's own clock gates, but not of logic cells. A logic cell is therefore
-counted with the unit whose registers, macros or named cells it drives, or,
-where it drives several units, with the unit that feeds it. The few cells
-that neither rule places are shared. Macros are left out of the cell counts.
-Synthesis's own totals, 27,205 and 31,060, also count the macros and, at the
-top, the four slices.
+``make unit-sizes`` in the synthesized netlists of the current RTL, with
+``SOLVE_BYTES`` = 16 and inferred clock gates, before scan and layout.
+Flattening keeps the names of flip-flops, macros and the RTL's own clock
+gates, but not of logic cells. A logic cell is therefore counted with the unit
+whose registers, macros or named cells it drives, or, where it drives several
+units, with the unit that feeds it. The few cells that neither rule places are
+shared. Macros are left out of the cell counts. Synthesis's own totals, 26,211
+and 33,676, also count the macros and, at the top, the four slices.
 
 =====================  ======  ==========  ==========================================
 unit (slice)           cells   flip-flops  registers
 =====================  ======  ==========  ==========================================
-``u_drain``            8,019   2,063       result queue of four beats (1,068), the
+``u_drain``            8,010   2,063       result queue of four beats (1,068), the
                                            solve stage's held P and Q words and
                                            coefficient multiples (640), the output
                                            register (270), the read sequence
-``u_fold_term``        5,993   834         the beat's data, its P and Q fold terms,
+``u_fold_term``        6,024   834         the beat's data, its P and Q fold terms,
                                            the coefficient's eight multiples
-``u_row_valid``        3,795   576         a bit for each slot and beat (512), the
-                                           fold's and the drain's 32-bit words
-``u_input``            3,336   2,525       eight-entry FIFO (2,247), pin registers
+``u_input``            3,355   2,525       eight-entry FIFO (2,247), pin registers
                                            (277), credit
-``u_ctrl``             1,539   732         solve command queue (608), staged and
+``u_row_valid``        2,825   576         a bit for each slot and beat (512), the
+                                           fold's and the drain's 32-bit words
+``u_ctrl``             1,498   716         solve command queue (608), staged and
                                            current command, slot states, done
                                            report register
 ``u_bank``, four       4,313   2,096       read-data register and last write (512)
                                            and control (12) of each bank, which also
                                            holds two macros
-``u_fold``             129     41          fold pipeline stages
+``u_fold``             113     41          fold pipeline stages
 ``u_reset_sync``       13      4           reset synchronizer
-``u_clock_gate``       12      \-          the slice's gate and its enable
+``u_clock_gate``       7       \-          the slice's gate and its enable
 slice level            2       1           ``wake`` register
-shared                 46      \-
-total                  27,197  8,872
+shared                 43      \-
+total                  26,203  8,856
 =====================  ======  ==========  ==========================================
 
 =====================  ======  ==========  ==========================================
 unit (top)             cells   flip-flops  registers
 =====================  ======  ==========  ==========================================
-``u_tracker``          10,398  3,980       slot table (3,776), table read port,
-                                           admission, solve hand-off, release,
-                                           completion and event registers
-``u_spare_path``       8,840   3,738       skid buffers at the four drain channel
+``u_tracker``          12,729  4,514       slot table (4,288), table read port,
+                                           admission, solve hand-off, finish
+                                           order, release, completion and event
+                                           registers
+``u_spare_path``       8,790   3,738       skid buffers at the four drain channel
                                            ends (2,148), spare-write outputs
                                            (1,238), lookup context and spare map
                                            registers (352), and two macros
-``u_crossbar``         8,071   3,008       read-data skid buffers (1,098), slice
+``u_crossbar``         8,124   3,010       read-data skid buffers (1,100), slice
                                            channel ends with credits (1,128), north
                                            stage (556), waiting solve commands,
                                            slot-busy copy and stream locks (226)
-``u_mapper``           1,612   482         permutation row (256), table write word
+``u_mapper``           1,684   483         permutation row (256), table write word
                                            (128), descriptor and lost positions,
                                            and four macros
-``u_csr``              681     197         control registers, counters, read data,
+``u_csr``              841     198         control registers, counters, read data,
                                            table access
-``u_gf_coef``          557     69          coefficients and iteration state
-``u_read_issue``       436     73          read request registers (51), positions
+``u_gf_coef``          572     69          coefficients and iteration state
+``u_read_issue``       457     73          read request registers (51), positions
                                            still to read
-``u_desc_queue``       251     208         four descriptors of 50 bits, pointers
-``u_reg_port``         151     83          held address and data, read data,
+``u_desc_queue``       254     208         four descriptors of 50 bits, pointers
+``u_reg_port``         162     84          held address and data, read data,
                                            handshake and synchronizers
-reset synchronizers    17      8           ``u_core_reset`` and ``u_reg_reset``
-shared                 36      \-
-total                  31,050  11,846
+reset synchronizers    16      8           ``u_core_reset`` and ``u_reg_reset``
+shared                 37      \-
+total                  33,666  12,385
 =====================  ======  ==========  ==========================================
 
 Most of a slice's logic is GF arithmetic. The fold term's 32 multipliers count
@@ -988,28 +990,29 @@ a group being the registers of one name in the RTL without their indices.
 unit              register group                             cells   flip-flops
 ================  =========================================  ======  ==========
 ``u_input``       FIFO data (``entry_*``)                    2,440   2,112
-``u_input``       FIFO order (``order_*``)                   507     128
-``u_input``       pin registers (``pin_*``)                  279     277
-``u_input``       count, pointer, credit and shared logic    110     8
+``u_input``       FIFO order (``order_*``)                   510     128
+``u_input``       pin registers (``pin_*``)                  286     277
+``u_input``       count, pointer, credit and shared logic    119     8
 ``u_drain``       result queue (``entry_*``)                 4,562   1,068
-``u_drain``       solve stage (``u_solve``)                  1,739   640
-``u_drain``       output register (``u_output``)             1,396   270
-``u_drain``       read sequence, coefficients and the rest   322     85
-``u_tracker``     slot table (``g_group``), with its gates   7,382   3,776
-``u_tracker``     table read port (``port_*``)               1,134   41
-``u_tracker``     solve hand-off (``solve_*``)               477     17
-``u_tracker``     completion and release                     309     75
-``u_tracker``     admission and events                       353     71
-``u_tracker``     logic of several groups                    743     \-
-``u_spare_path``  drain channel ends (``head``, ``skid``)    4,401   2,148
-``u_spare_path``  spare-write outputs (``out_*``)            3,125   1,238
-``u_spare_path``  lookup context and spare maps              599     352
-``u_spare_path``  logic of several groups                    715     \-
-``u_crossbar``    read-data pins (``head``, ``skid``)        2,299   1,098
-``u_crossbar``    slice channel ends (``stage_*``, credits)  3,542   1,128
+``u_drain``       solve stage (``u_solve``)                  1,740   640
+``u_drain``       output register (``u_output``)             1,378   270
+``u_drain``       read sequence, coefficients and the rest   330     85
+``u_tracker``     slot table (``g_group``), with its gates   8,844   4,288
+``u_tracker``     table read port (``port_*``)               1,146   41
+``u_tracker``     solve hand-off (``solve_*``)               448     17
+``u_tracker``     completion and release                     323     75
+``u_tracker``     finish order (``batch_*``, ``early_*``)    113     22
+``u_tracker``     admission and events                       357     71
+``u_tracker``     logic of several groups                    1,498   \-
+``u_spare_path``  drain channel ends (``head``, ``skid``)    4,404   2,148
+``u_spare_path``  spare-write outputs (``out_*``)            3,124   1,238
+``u_spare_path``  lookup context and spare maps              552     352
+``u_spare_path``  clock gate and logic of several groups     710     \-
+``u_crossbar``    read-data pins (``head``, ``skid``)        2,324   1,100
+``u_crossbar``    slice channel ends (``stage_*``, credits)  3,565   1,128
 ``u_crossbar``    north stage (``north_*``)                  1,671   556
-``u_crossbar``    solve commands, slot-busy copy, locks      297     226
-``u_crossbar``    logic of several groups                    262     \-
+``u_crossbar``    solve commands, slot-busy copy, locks      296     226
+``u_crossbar``    clock gates and logic of several groups    268     \-
 ================  =========================================  ======  ==========
 
 Idle power
