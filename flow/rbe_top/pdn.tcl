@@ -63,6 +63,15 @@ foreach net {VDD VSS} {
   add_pdn_stripe -grid core -layer M8 -nets [lrepeat 3 $net] -width $strap_width \
     -spacing [expr {$strap_step - $strap_width}] -pitch $half -offset $centre -extend_to_boundary
 }
+# The lowest VSS group of M8 lies 36 um above the core's bottom edge, where
+# the spine's south end holds the port buffers and the spare path's ends.
+# Their current climbed that far on 0.544 um M7 straps, and VSS dropped
+# 1.62% there against 1.5. One more VSS group halfway down takes it onto the
+# M9 straps of the bottom row's pads.
+set south_group [expr {([bump_y [expr {-$rows}]] - $strap_step + $core_y) / 2}]
+add_pdn_stripe -grid core -layer M8 -nets [lrepeat 3 VSS] -width $strap_width \
+  -spacing [expr {$strap_step - $strap_width}] -pitch [expr {2 * $die_y}] -number_of_straps 1 \
+  -offset [expr {$south_group - $strap_step - $core_y}] -extend_to_boundary
 # Sign-off's drop analysis feeds a slice's current in at the middle and at
 # both ends of each of its M5 supply straps, which run the slice's full
 # height. A pair of M6 straps crosses each row of slices at its middle, and
