@@ -11,7 +11,9 @@ top's first whole sign-off run, and DR22 and DR23 from a review of the slice's
 rearranged banks (P banks west, Q banks east), given only the requirements and
 the changed floorplan. DR24 was found when the late change was written. DR25 to
 DR32 come from a review of the clock gating changes toward release 1.1, given
-only the requirements and the changed plan.
+only the requirements and the changed plan. DR33 to DR39 are faults seen at
+the ports of ``rbe_top`` and in the flat timing check on release 1.1's
+layouts.
 
 Bench runs are named by their ``+test`` argument. The Murphi models are
 described in the model checking document, and their results stand in the runs
@@ -131,7 +133,7 @@ Review of the architecture
      - serious
      - Credit flow control with an eight-entry FIFO.
      - the cycle-level model ("Throughput estimate", with a four-entry case),
-       ``workload`` (1.757 beats per cycle against 1.6)
+       ``workload`` (1.742 beats per cycle against 1.6)
      - passes
    * - DR10
      - The tracker table, the slice pin registers and the descriptor queue
@@ -374,8 +376,7 @@ Review of the clock gating changes
        that, while no slot is busy, the beat is taken at the third rising
        edge of ``core_clk`` at which its valid is high.
      - the bench's core reset runs with beats of earlier reads in flight
-     - passes; no directed case for the two-cycle window, since the
-       testbench is locked
+     - passes; no directed case for the two-cycle window
    * - DR29
      - Registers that no longer load in every cycle (the pin fields, the
        crossbar's copy of the slot-busy bits) stay unknown after power-on.
@@ -400,11 +401,11 @@ Review of the clock gating changes
      - Counted by endpoint in the runs record "Power recovery toward release
        1.1". The SRAMs now aim ahead of the registers' mean. The pin
        registers' buffers stay higher than in release 1.0.
-     - the routed levels' hold buffers by endpoint (slice 4,094 against
-       3,450, top 3,901 against 3,662); sign-off's port budgets on the changed
+     - the routed levels' hold buffers by endpoint (slice 4,367 against
+       3,450, top 2,956 against 3,662); sign-off's port budgets on the changed
        design, which pass
-     - open: the slice's pin registers (1,520 against 1,211) and the top's
-       spare path skid inputs (1,169 against 272)
+     - open: the slice's pin registers (1,443 against 1,211); the top's
+       spare path skid inputs take 53, against 272 in release 1.0
    * - DR32
      - The top alone idles at 16% of its full load, so the idle figure
        depends on whether the limit is per level or for the engine.
@@ -414,6 +415,91 @@ Review of the clock gating changes
      - ``make check-power``, which holds each revision's engine to 15%, to
        90% of its release 1.0 full load and to 2.5 mW idle
      - passes on both revisions
+
+Review of the top's repairs
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+     - status
+   * - DR33
+     - Completions left lowest slot first. With ``cpl_ready`` high one cycle
+       in 151 at WIDTH 4, a finished stripe waited 73,448 cycles while
+       hundreds that finished later were completed.
+     - serious
+     - Each slot takes a batch number in the cycle in which it finishes, as
+       does a ``none`` or ``error`` completion when the mapper offers it, and
+       the release serves the oldest batch (interface, Descriptors and
+       completions).
+     - ``completion_order``, and the bench's finish-order check in every run
+     - passes
+   * - DR34
+     - An access carried out just before a core reset was acknowledged after
+       it, with its effect undone. The register side took the acknowledge in
+       the edge at which its view of the core's state fell.
+     - serious
+     - The register side takes an acknowledge only while it sees the core
+       alive, and ``reg_ack`` follows that view a cycle later. An access
+       acknowledged within three ``reg_clk`` cycles of the reset may have
+       been undone (interface, Resets).
+     - ``core_reset`` (64 reset timings against a WIDTH write)
+     - passes
+   * - DR35
+     - After a register port reset the core side still waited on the cut
+       table access, and the next access was acknowledged with the cut
+       access's word.
+     - serious
+     - A table access whose request falls is finished by the mapper or the
+       spare path but not acknowledged, and other accesses go on.
+     - ``reg_reset``
+     - passes; the spare map's path has the same repair and no run of its
+       own
+   * - DR36
+     - A permutation table access while ``CTRL.enable`` was 0 and a mapped
+       stripe waited for admission locked the register port, the ``CTRL``
+       write that would admit the stripe included.
+     - serious
+     - With the engine disabled, the mapper serves the access ahead of the
+       waiting stripe, which keeps its row.
+     - ``registers``
+     - passes
+   * - DR37
+     - The tester's ``reg_clk`` chain had its ports on ``core_clk``, so its
+       hold was removed with the register port's crossings, and ``scan_en``
+       was held constant in both modes.
+     - minor
+     - ``scan_in[3]`` and ``scan_out[3]`` count from ``reg_clk``, and shift
+       leaves ``scan_en`` free (constraints notes, Test ports).
+     - sign-off's slack in both modes at both levels
+     - passes (setup and hold in both modes at both levels of both
+       revisions)
+   * - DR38
+     - At WIDTH 4 with two lost strips the engine gives 1.231 beats per
+       cycle (1.353 on the ECO revision) against 1.6, because folds hold a
+       slice's banks and its drain falls to about 0.34 beats per cycle.
+     - serious
+     - none; the specification's Throughput section gives the figure
+     - ``make bench-w4``, ``make eco-bench-w4``
+     - open, listed in signoff/pending
+   * - DR39
+     - The clock's insertion across the levels read 454.9 ps against 450
+       ps. SRAM buffers hung their long wires on the tree's nets, which made
+       one branch of the slice and the top's mapper late, and a small clock
+       gate moved below a large buffer slowed the tracker's branch.
+     - serious
+     - Each SRAM is fed through a tap buffer beside its feeding net's
+       driver, the top's SRAMs aim ahead of the mean, and gates of ICGx3 and
+       smaller stay above their buffer (runs record "Top repairs and the
+       clock's insertion").
+     - ``make check-flat``
+     - passes (444.8 ps against 450 ps)
 
 Mutants that the bench cannot see
 ---------------------------------
@@ -535,7 +621,7 @@ counted as a pass.
        which the induction does not cover.
    * - ``rbe_tracker.sv``, the slot compare of ``write_done`` stuck at 1 for
        slot 6
-     - top 32
+     - top 33
      - Every done report of slice 0 then also marks slot 6. A slot finishes
        when both its spare writes and its slice's report are recorded, and the
        slice reports a slot a few cycles after its last drain beat leaves,

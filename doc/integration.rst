@@ -312,7 +312,8 @@ VSS    54    6, from 57.007 to 307.007 every 50   9, from 29.5 to 429.5 every 50
 
 Each column of pads lands on five 1.8 um M9 straps of its rail at a 3 um
 step, so M9 alternates between VDD and VSS every 25 um. M8 crosses the
-columns in groups of three such straps, every 25 um for each rail. The bump
+columns in groups of three such straps, every 25 um for each rail, with one
+more VSS group near the die's south edge. The bump
 plan (``rbe_top.bumps.toml``) gives each pad's footprint as the 25 points at
 which sign-off feeds the rail. The LEF's supply pins are only the M8 and M9
 strap ends at the die's edge, so the chip's bump map must follow the bump
@@ -417,8 +418,8 @@ delivered, and the chip can take either without any change around the block.
      - 255 cycles
      - 13 cycles
    * - throughput, workload
-     - 1.757 beats per cycle
-     - 1.727 beats per cycle
+     - 1.742 beats per cycle
+     - 1.721 beats per cycle
 
 The interval and throughput figures come from the specification (Drain age
 rule (late change)). Every port, every field, the data of each spare write

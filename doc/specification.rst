@@ -1021,7 +1021,7 @@ Idle power
 Without a rebuild running, standard-cell power must be at most 15% of full
 load, because the controller's enclosure budget counts idle power and the
 engine is idle most of its life. At full load all flip-flops are clocked. The
-engine has 35,488 flip-flops in the four slices and 11,846 in the top (the
+engine has 35,424 flip-flops in the four slices and 12,385 in the top (the
 synthesized counts above).
 
 With the first gating plan the tracker table (about 3,700), the slice pin
@@ -1082,7 +1082,9 @@ the die, which gives 63 VDD and 60 VSS bumps on the 346.30 x 486.27 um die.
 Under each column of bumps M9 runs as five 1.8 um straps at a 3 um step, which
 the 16 um pad covers, so M9 alternates between VDD and VSS every 25 um. M8
 crosses these columns in groups of three such straps, every 25 um for each
-rail. The kit allows no wire wider than 2 um on M8 and M9. Sign-off feeds each
+rail, and one more VSS group runs halfway between the core's bottom edge and
+the lowest VDD group, because the spine's south end lies 36 um below the
+lowest VSS group. The kit allows no wire wider than 2 um on M8 and M9. Sign-off feeds each
 rail over the footprint of its pads on M9, 25 points on each pad, because a
 single point for each bump reads about twice the drop (DR15). The floorplan
 writes these points from the die outline.

@@ -73,3 +73,9 @@ eco_release_1_1_first,2026-12-24,367a95d,rbe_slice_eco,eco,81.4,0.0,12.2,,0,,"24
 eco_release_1_1_fixed,2026-12-24,8d2bfd5,rbe_slice_eco,eco,79.0,0.0,12.2,,0,,"scan stitch moves the next flop's scan input alone where the buffer drives logic; routed slice proved equal to the patched netlist (0 of 10,836 differ); 241 cells added"
 record_release_1_1,2026-12-24,fc54dd8,both,sign-off,48.1,0.0,11.7,,0,,"make signoff --record on a clean clone, ECO and tops repeated after fixes: SIGNOFF PASS slice 28, ECO slice 29, top 30, ECO top 30; slice +266.6 ps; engine 35.95 mW full and 2.32 idle (ECO 38.40 and 2.33); flat insertion 454.9 ps against 450 (ECO 456.5), the only own check that fails"
 top_inner_buffers,2026-12-24,6f04dd7,rbe_top,sign-off,35.9,0.0,6.9,,0,,"inner clock buffers sized to BUFx12f: top hold buffers 3,901 to 2,407, register mean 421 to 397 ps, but flat insertion 456.7 ps (ECO 460.5) at a slice register, idle 2.42 mW; taken back"
+clock_trunk_wide,2026-12-25,02a3037,rbe_top,route,55.7,0.0,13.1,,,,"double width and spacing on the nets from the clock port to the slices: slices' pins at 170 to 176 ps, flat estimate 445.5 ps against 444.0; taken back"
+clock_sram_beside_driver,2026-12-25,02a3037,rbe_slice,route,,,,,,,"SRAM buffers beside their feeding net's driver: slice latest register 247 ps (270 before), but SRAM clock slew 117 to 230 ps at FF and 6,057 hold buffers (4,094); taken back"
+clock_sram_tap,2026-12-25,02a3037,both,route,70.4,0.0,13.3,,,,"tap buffer beside the feeding net's driver, SRAM buffer at its pin, at both levels; small gates stay above their buffer: slice latest 250 ps, 4,367 hold buffers; flat estimate 438.0 ps, 433.2 with the top's SRAMs aimed 15 ps early"
+layout_repairs,2026-12-25,4dd37c9,both,route,64.4,0.0,13.1,,0,,"repaired RTL with the clock changes: flat estimate 426.3 ps on the flow's extraction; top hold buffers 2,956 (3,901 on release 1.1's layout); slices and ECO slice SIGNOFF PASS with --record (28 and 29 checks)"
+top_drop_south,2026-12-25,4dd37c9,rbe_top,sign-off,64.4,0.0,13.1,,,,"sign-off's drop check failed VSS at 1.6189% (ECO top 1.5909%) against 1.5 at the spine's south end; runs of both tops stopped"
+top_grid_south,2026-12-25,1880342,rbe_top,sign-off,64.1,0.0,13.1,,,,"one more VSS group of M8 near the south edge: drop run alone VSS 1.31%, VDD 1.41%"
