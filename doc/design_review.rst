@@ -144,8 +144,8 @@ Review of the architecture
        pin registers behind the slice gate with a wake input a cycle ahead.
      - ``make check-power``: sign-off's power check on the routed netlists
        with the ``idle`` run's activity against the ``workload`` run's
-     - passes, 6.46% (2.32 of 35.95 mW) in the sign-off of release 1.1's
-       design; 11.55% in release 1.0, whose read-data skid buffers ran on the
+     - passes, 6.08% (2.54 of 41.72 mW) on the layouts with the top's
+       repairs; 11.55% in release 1.0, whose read-data skid buffers ran on the
        free clock since DR21
    * - DR11
      - A 140 x 210 um slice at 52% leaves 4,050 um2 beside the macros against
@@ -411,10 +411,11 @@ Review of the clock gating changes
        depends on whether the limit is per level or for the engine.
      - note
      - The specification's limit is on the engine's standard-cell power
-       (Idle power). The engine idles at 2.32 mW, 6.5% of its 35.95 mW.
+       (Idle power). The engine idles at 2.54 mW, 6.1% of its 41.72 mW.
      - ``make check-power``, which holds each revision's engine to 15%, to
        90% of its release 1.0 full load and to 2.5 mW idle
-     - passes on both revisions
+     - the ratio passes; the full-load and idle targets fail on the layouts
+       with the top's repairs (41.72 against 39.95 mW, 2.54 against 2.5 mW)
 
 Review of the top's repairs
 ---------------------------
