@@ -11,7 +11,7 @@ top's first whole sign-off run, and DR22 and DR23 from a review of the slice's
 rearranged banks (P banks west, Q banks east), given only the requirements and
 the changed floorplan. DR24 was found when the late change was written. DR25 to
 DR32 come from a review of the clock gating changes toward release 1.1, given
-only the requirements and the changed plan. DR33 to DR39 are faults seen at
+only the requirements and the changed plan. DR33 to DR40 are faults seen at
 the ports of ``rbe_top`` and in the flat timing check on release 1.1's
 layouts.
 
@@ -501,6 +501,20 @@ Review of the top's repairs
        clock's insertion").
      - ``make check-flat``
      - passes (444.8 ps against 450 ps)
+   * - DR40
+     - A ``none`` or ``error`` descriptor stays in the mapper until the
+       completions of stripes that finished before it have left, and a
+       table access waits with it. The interface said that such a
+       descriptor completes at once and that the access is acknowledged
+       within 20 ``reg_clk`` cycles with slots free and every ready high.
+     - minor
+     - none in the RTL, since the finish order is the rule. The interface
+       (Register port, Where requests meet) and the specification (A
+       stripe's life) state the wait: at most 8 ``core_clk`` cycles for each
+       waiting completion while ``cpl_ready`` is high, read from the
+       tracker's release and its shared read port.
+     - none
+     - open: no bench run measures the wait or its 8 cycles
 
 Mutants that the bench cannot see
 ---------------------------------

@@ -359,14 +359,21 @@ the other adds up to a cycle. The ``registers`` run of the bench measured at
 most 5 cycles. A permutation table access also waits for the descriptor that
 the mapper holds. The mapper maps it and issues its read requests at one a
 cycle (at most 14, since a stripe is at most 16 strips wide and two are lost),
-or completes it at once, and only then serves the table access. With slots
-free and ``rdreq_ready`` and ``cpl_ready`` high this takes at most 40 core
+or offers its ``none`` or ``error`` completion until the tracker takes it, and
+only then serves the table access. With slots free, ``rdreq_ready`` and
+``cpl_ready`` high and no completion waiting, this takes at most 40 core
 cycles, so the access is acknowledged within 20 ``reg_clk`` cycles, however
-long the descriptor stream lasts. The ``registers`` run measured at most 8
+long the descriptor stream lasts. The ``registers`` run measured at most 7
 during a steady descriptor stream. While ``rdreq_ready`` or ``cpl_ready`` is
 low, or no slot is free, the access waits as long as the mapper's descriptor.
 The exception is a stripe that waits for admission while ``CTRL.enable`` is 0,
-which holds up the access only until the stripe is mapped.
+which holds up the access only until the stripe is mapped. A ``none`` or
+``error`` descriptor also stays in the mapper until the completions of the
+stripes that finished before it have left, at most 8 ``core_clk`` cycles each
+while ``cpl_ready`` is high, and the access waits with it. The tracker loads
+a waiting completion into the ``cpl_`` register 5 cycles after the one before
+it, 6 when it starts a new batch, and 2 more when a spare path lookup holds
+the slot table's read port.
 
 Registers and tables
 --------------------
@@ -460,7 +467,8 @@ Where requests meet
        stream is served. With neither holding, stream 0 goes first.
    * - a table access and a mapper read of the permutation table
      - the mapper finishes the descriptor it holds (until the stripe is
-       admitted and its reads are issued, or it completes at once); a waiting
+       admitted and its reads are issued, or its completion is offered and
+       has left after those of stripes that finished before it); a waiting
        register access then goes before the next descriptor and is carried
        out whole. While ``CTRL.enable`` is 0, the access also goes ahead of a
        mapped stripe that waits for admission, and the stripe keeps the row it

@@ -114,9 +114,11 @@ A stripe's life
 A descriptor enters the four-entry queue while ``CTRL.enable`` is set. The
 mapper reads the stripe's row from the four permutation tiles as one 256-bit
 word and compares each entry below ``W`` with the failed drives. A stripe that
-holds neither drive completes at once with status ``none``, and the error cases
-of the interface specification (Descriptor outcomes) complete with ``error``.
-Neither is admitted.
+holds neither drive finishes at once with status ``none``, and the error cases
+of the interface specification (Descriptor outcomes) finish with ``error``.
+Neither is admitted. The mapper offers the completion and holds the descriptor
+until the tracker takes it, which is after the completions of stripes that
+finished before it have left.
 
 A stripe with one or two lost positions waits for a slot. The tracker picks the
 next slice round robin among slices with a free slot, starting after the last
@@ -341,11 +343,11 @@ carries its address and data and can be repeated without harm. A
 permutation tile row is 64 bits and holds two register words. A write of
 one word reads the tile row, replaces that half and writes the row back. The
 mapper has priority on the tile port, and the register access waits until the
-mapper has finished the descriptor that it holds, then does its read and
-write back to back. While the engine is disabled, a mapped stripe cannot be
-admitted, and the ``CTRL`` write that would admit it queues behind the table
-access. The access therefore runs ahead of such a stripe, which keeps the row
-it has read and is offered again afterwards. A spare map row is one register
+mapper is done with the descriptor that it holds (interface, Register port),
+then does its read and write back to back. While the engine is disabled, a
+mapped stripe cannot be admitted, and the ``CTRL`` write that would admit it
+queues behind the table access. The access therefore runs ahead of such a
+stripe, which keeps the row it has read and is offered again afterwards. A spare map row is one register
 word and is written directly, and its access does not wait for the mapper.
 The tables keep their contents through both resets and hold no defined value after power-up.
 

@@ -2762,11 +2762,15 @@ module rbe_tb;
   localparam int REGISTER_ACCESS_LIMIT = 12;
 
   // A table access waits at most for the descriptor that the mapper holds.
-  // With slots free and rdreq_ready and cpl_ready held high, that descriptor
-  // is mapped and either completes at once or issues its W - 2 <= 14 read
-  // requests at one a cycle, within 40 core_clk cycles (36 ns, or 8 reg_clk
-  // cycles), so a table access is acknowledged within 12 + 8 reg_clk cycles
-  // however long the descriptor stream lasts.
+  // With slots free, rdreq_ready and cpl_ready held high and no completion
+  // waiting, that descriptor is mapped and either has its none or error
+  // completion taken or issues its W - 2 <= 14 read requests at one a cycle,
+  // within 40 core_clk cycles (36 ns, or 8 reg_clk cycles), so a table access
+  // is acknowledged within 12 + 8 reg_clk cycles however long the descriptor
+  // stream lasts. A none or error descriptor also waits for the completions
+  // of stripes that finished before it (interface, Register port); in the
+  // stream below one descriptor in four is rebuilt, and the run holds every
+  // table access to the same limit.
   localparam int TABLE_ACCESS_LIMIT = 20;
 
   task automatic register_timing(input int busy_rows [$], input int free_rows [$]);
@@ -2782,7 +2786,7 @@ module rbe_tb;
       if (agent_cycles > longest_register) longest_register = agent_cycles;
     end
 
-    // A steady stream of descriptors, most of which complete at once, keeps
+    // A steady stream of descriptors, three in four with status none, keeps
     // a descriptor waiting for the mapper during every table access.
     set_width(10);
     drive_mode = MODE_INORDER;
